@@ -16,9 +16,6 @@ FINAL_GDS := $(FLOW)/final/$(TOP).gds
 ECO := $(FLOW)/eco/$(TOP).odb
 ECO_GDS := $(FLOW)/eco/$(TOP).gds
 
-# Parasitics that the ECO starts from: a whole sign-off run on the final database
-ECO_SIGNOFF ?= build/signoff_full
-
 TRUNK := $(SCRIPTS)/trunk.tcl
 VIEWS := $(SCRIPTS)/final_views.tcl
 STREAM := $(SCRIPTS)/stream.sh
@@ -45,10 +42,8 @@ $(eval $(call back_stage,grt,grt,$(CTS_REPAIR),$(SDC) $(TRUNK),$(BACK_CORNERS)))
 $(eval $(call back_stage,drt,drt,$(GRT),$(TRUNK),SS))
 $(eval $(call back_stage,final,finish,$(DRT),$(SDC) $(VIEWS),$(BACK_CORNERS)))
 
-# ECO on the final database with the sign-off run's parasitics
-ECO_PARASITICS := $(ECO_SIGNOFF)/parasitics
-$(eval $(call back_stage,eco,eco,$(FINAL),$(SDC) $(TRUNK) $(VIEWS) $(ECO_PARASITICS)/SS.spef $(ECO_PARASITICS)/FF.spef,$(BACK_CORNERS)))
-$(ECO): export SPD_PARASITICS := $(ECO_PARASITICS)
+# ECO on the final database, with its own extraction
+$(eval $(call back_stage,eco,eco,$(FINAL),$(SDC) $(TRUNK) $(VIEWS),$(BACK_CORNERS)))
 
 # GDS: the DEF with the kit's cell layouts, streamed by klayout with the platform's layer map
 $(FINAL_GDS): $(FINAL) $(STREAM)

@@ -5,6 +5,10 @@ set utilisation 0.54
 set aspect 1.5
 set macro_halo 2.0
 set minimum_channel 14.0
+# Stacked HIST macros: abutted, the lower macro's top pin (read_data[0]) lies 24 nm
+# under the upper one, and no M4 route to it keeps the spacing (route-01: 2 markers
+# through 60 iterations). Two rows between them.
+set stack_gap 0.54
 set pin_layers {M4 M5}
 
 # Routing: signals and clock on M1 to M7 at most

@@ -233,6 +233,7 @@ module spd_covariance #(
 
   spd_sram_cov u_cov (
     .clk          (clk),
+    .scan_en      (scan_en),
     .chip_enable  (port_enable),
     .write_enable (port_write),
     .address      (port_address),

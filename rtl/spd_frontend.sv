@@ -711,18 +711,28 @@ module spd_frontend #(
   // Five-beat window: samples 2b-7 .. 2b-1 in registers, beat b from the buffer. Sample
   // 2b-8 is not kept, since no lane uses it. Samples of beats before 0 read as zero, so
   // the window needs no clearing between frames.
-  logic [83:0] window;
-  logic [23:0] beat_samples;
-  logic        window_clock;
-  logic        tail_clock;
+  logic [83:0]  window;
+  logic [23:0]  beat_samples;
+  logic [107:0] window_full;
+  logic         window_use;
+  logic         window_clock;
+  logic         tail_clock;
 
   always_comb begin
     beat_samples = step_generated ? 24'd0 : {head_data[27:16], head_data[11:0]};
-    window_main[107:84] = beat_samples;
-    window_main[83:60] = (beat >= 8'd1) ? window[83:60] : 24'd0;
-    window_main[59:36] = (beat >= 8'd2) ? window[59:36] : 24'd0;
-    window_main[35:12] = (beat >= 8'd3) ? window[35:12] : 24'd0;
-    window_main[11:0] = (beat >= 8'd4) ? window[11:0] : 12'd0;
+    window_full[107:84] = beat_samples;
+    window_full[83:60] = (beat >= 8'd1) ? window[83:60] : 24'd0;
+    window_full[59:36] = (beat >= 8'd2) ? window[59:36] : 24'd0;
+    window_full[35:12] = (beat >= 8'd3) ? window[35:12] : 24'd0;
+    window_full[11:0] = (beat >= 8'd4) ? window[11:0] : 12'd0;
+  end
+
+  // The window bus to the lanes reads zero in a step from which no lane captures. Its
+  // 108 wires cross the die to both lanes, and at a quarter of the channels enabled they
+  // would otherwise switch on every beat.
+  always_comb begin
+    window_use = |(slot_valid & slot_enable & ~slot_tail) | |(cov_slot_valid & ~cov_slot_tail);
+    window_main = window_use ? window_full : '0;
   end
 
   spd_clkgate u_window_gate (
@@ -745,7 +755,7 @@ module spd_frontend #(
   );
 
   always_ff @(posedge tail_clock) begin
-    window_tail <= window_main[107:12];
+    window_tail <= window_full[107:12];
   end
 
   // Coefficient rows are written in the cycle of the packet's last beat, so that a frame

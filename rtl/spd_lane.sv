@@ -71,6 +71,45 @@ module spd_lane #(
   localparam int TAIL_FIRST = ROWS - HIST_TAIL;
   localparam int QUEUE_DEPTH = 8;
 
+  // Lane copies of the configuration. The front end's registers sit across the die; a shift
+  // amount that feeds the adder tree, the mean update or the covariance update directly
+  // carries that crossing's wire delay into a full-logic path. A copy lags its source by one
+  // cycle, and a register write completes only while the engine is idle (Specification,
+  // Flow control), so no sample or covariance slot sees the lag. The gate opens only when
+  // the source differs from the copy, or in reset.
+  logic [3:0] lane_whiten_shift;
+  logic [3:0] lane_mean_shift;
+  logic [3:0] lane_cov_shift;
+  logic [3:0] lane_lockout;
+  logic       config_change;
+  logic       config_clock;
+
+  always_comb begin
+    config_change = {whiten_shift, mean_shift, cov_shift, lockout}
+                    != {lane_whiten_shift, lane_mean_shift, lane_cov_shift, lane_lockout};
+  end
+
+  spd_clkgate u_config_gate (
+    .clk       (clk),
+    .enable    (rst | config_change),
+    .scan_en   (scan_en),
+    .gated_clk (config_clock)
+  );
+
+  always_ff @(posedge config_clock) begin
+    if (rst) begin
+      lane_whiten_shift <= 4'd10;
+      lane_mean_shift <= 4'd4;
+      lane_cov_shift <= 4'd4;
+      lane_lockout <= 4'd4;
+    end else begin
+      lane_whiten_shift <= whiten_shift;
+      lane_mean_shift <= mean_shift;
+      lane_cov_shift <= cov_shift;
+      lane_lockout <= lockout;
+    end
+  end
+
   // Window source: the lane's slice of the shared window in a frame, the tail register
   // after the last beat
   logic [95:0] main_slice;
@@ -179,6 +218,7 @@ module spd_lane #(
 
   spd_sram_coef u_coef (
     .clk          (clk),
+    .scan_en      (scan_en),
     .chip_enable  (prefetch_valid | coef_write_valid),
     .write_enable (coef_write_valid),
     .address      (coef_write_valid ? coef_write_row : 8'(prefetch_channel >> ROW_SHIFT)),
@@ -261,7 +301,7 @@ module spd_lane #(
 
   always_comb begin
     if (!history_valid_2) begin
-      history_next = {lockout, 60'd0};
+      history_next = {lane_lockout, 60'd0};
     end else if (tail_2) begin
       history_next = tail_row[32'(row_2) - TAIL_FIRST];
     end else if (read_bank_2) begin
@@ -272,10 +312,10 @@ module spd_lane #(
   end
 
   always_comb begin
-    if (whiten_shift == 4'd0) begin
+    if (lane_whiten_shift == 4'd0) begin
       round_term = '0;
     end else begin
-      round_term = 28'sd1 <<< (whiten_shift - 4'd1);
+      round_term = 28'sd1 <<< (lane_whiten_shift - 4'd1);
     end
     sum_next = round_term;
     for (int k = 0; k < 8; k++) begin
@@ -313,7 +353,7 @@ module spd_lane #(
   logic               stage_3_clock;
 
   always_comb begin
-    shifted = sum >>> whiten_shift;
+    shifted = sum >>> lane_whiten_shift;
     if (shifted > 28'sd32767) begin
       whitened_next = 16'sh7fff;
     end else if (shifted < -28'sd32768) begin
@@ -322,7 +362,7 @@ module spd_lane #(
       whitened_next = shifted[15:0];
     end
     history_mean = history[59:32];
-    mean_mask = 15'((32'd1 << mean_shift) - 32'd1);
+    mean_mask = 15'((32'd1 << lane_mean_shift) - 32'd1);
   end
 
   spd_clkgate u_stage_3_gate (
@@ -337,7 +377,7 @@ module spd_lane #(
     x1_3 <= history[15:0];
     x2_3 <= history[31:16];
     mean_3 <= history_mean;
-    mean_high_3 <= history_mean >> mean_shift;
+    mean_high_3 <= history_mean >> lane_mean_shift;
     mean_low_3 <= history_mean[14:0] & mean_mask;
     lock_3 <= history[63:60];
     threshold_low_3 <= history_mean * scale_2[7:0];
@@ -427,7 +467,7 @@ module spd_lane #(
   logic [14:0] energy_low;
 
   always_comb begin
-    energy_high = token_energy >> mean_shift;
+    energy_high = token_energy >> lane_mean_shift;
     energy_low = token_energy[14:0] & mean_mask;
     mean_next = mean_5 + ~mean_high_5 + energy_high + 28'(mean_low_5 <= energy_low);
   end
@@ -448,6 +488,10 @@ module spd_lane #(
     .gated_clk (queue_clock)
   );
 
+  // An entry's enable bit is written at every push, its fields only for an enabled
+  // channel, since a disabled channel's entry is never written back.
+  logic [QUEUE_DEPTH-1:0] entry_enable;
+
   always_ff @(posedge queue_clock) begin
     if (rst) begin
       queue_write <= '0;
@@ -458,36 +502,35 @@ module spd_lane #(
       queue_read <= queue_read + 3'(lock_valid);
       queue_count <= queue_count + 4'(queue_push) - 4'(lock_valid);
     end
+    if (queue_push) begin
+      entry_enable[queue_write] <= token_enable;
+    end
   end
 
-  logic        entry_enable [QUEUE_DEPTH];
   logic [7:0]  entry_row [QUEUE_DEPTH];
   logic        entry_bank [QUEUE_DEPTH];
   logic [63:0] entry_data [QUEUE_DEPTH];
 
   for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : gen_queue
     logic        entry_clock;
-    logic        enable;
     logic [7:0]  row;
     logic        bank;
     logic [63:0] data;
 
     spd_clkgate u_entry_gate (
       .clk       (clk),
-      .enable    (queue_push && queue_write == 3'(e)),
+      .enable    (queue_push && token_enable && queue_write == 3'(e)),
       .scan_en   (scan_en),
       .gated_clk (entry_clock)
     );
 
     // Data fields: x1' = x, x2' = x1, mean', and the lockout count read
     always_ff @(posedge entry_clock) begin
-      enable <= token_enable;
       row <= 8'(token_channel >> ROW_SHIFT);
       bank <= !token_frame[0];
       data <= {lock_5, mean_next, x1_5, whitened_5};
     end
 
-    assign entry_enable[e] = enable;
     assign entry_row[e] = row;
     assign entry_bank[e] = bank;
     assign entry_data[e] = data;
@@ -512,7 +555,7 @@ module spd_lane #(
     head_bank = entry_bank[queue_read];
     head_data = entry_data[queue_read];
     if (lock_hit) begin
-      lock_next = lockout;
+      lock_next = lane_lockout;
     end else if (head_data[63:60] == 4'd0) begin
       lock_next = 4'd0;
     end else begin
@@ -522,7 +565,7 @@ module spd_lane #(
 
   spd_clkgate u_write_gate (
     .clk       (clk),
-    .enable    (rst | lock_valid | write_valid),
+    .enable    (rst | (lock_valid & head_enable) | write_valid),
     .scan_en   (scan_en),
     .gated_clk (write_clock)
   );
@@ -583,6 +626,7 @@ module spd_lane #(
   for (genvar b = 0; b < 2; b++) begin : gen_hist
     spd_sram_hist u_hist (
       .clk          (clk),
+      .scan_en      (scan_en),
       .chip_enable  (bank_enable[b]),
       .write_enable (clear_valid | bank_write[b]),
       .address      (bank_address[b]),
@@ -603,7 +647,7 @@ module spd_lane #(
     .clk          (clk),
     .rst          (rst),
     .scan_en      (scan_en),
-    .cov_shift    (cov_shift),
+    .cov_shift    (lane_cov_shift),
     .clear_valid  (clear_valid),
     .clear_row    (clear_row),
     .window_main  (window_main),
@@ -620,11 +664,12 @@ module spd_lane #(
 
   assign busy = pipe_busy | (queue_count != 4'd0) | write_valid | coef_capture | cov_busy;
 
-  // A read and a write never meet on one bank; responses come in token order
+  // A read and a write never meet on one bank; responses come in token order (a disabled
+  // channel's entry keeps no row to compare)
   always_ff @(posedge clk) begin
     if (!rst) begin
       assert (!(bank_write[0] && bank_read[0]) && !(bank_write[1] && bank_read[1]));
-      assert (!lock_valid || (queue_count != 4'd0 && 8'(lock_channel >> ROW_SHIFT) == head_row));
+      assert (!lock_valid || (queue_count != 4'd0 && (!head_enable || 8'(lock_channel >> ROW_SHIFT) == head_row)));
       assert (!(queue_count == 4'(QUEUE_DEPTH) && queue_push && !lock_valid));
     end
   end

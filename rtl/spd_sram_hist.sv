@@ -4,6 +4,7 @@
 // A read in the cycle of a write returns the old word.
 module spd_sram_hist (
   input  logic              clk,
+  input  logic              scan_en,
   input  logic              chip_enable,
   input  logic              write_enable,
   input  logic [7:0]        address,
@@ -11,8 +12,19 @@ module spd_sram_hist (
   output logic [63:0]       read_data
 );
 
+  // The macro takes a clock edge only in a cycle that accesses it: its clock pin draws
+  // power at every edge, enabled or not.
+  logic macro_clock;
+
+  spd_clkgate u_macro_gate (
+    .clk       (clk),
+    .enable    (chip_enable),
+    .scan_en   (scan_en),
+    .gated_clk (macro_clock)
+  );
+
   fakeram_256x64 u_macro (
-    .clk     (clk),
+    .clk     (macro_clock),
     .ce_in   (chip_enable),
     .we_in   (write_enable),
     .addr_in (address),

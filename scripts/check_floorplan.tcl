@@ -127,13 +127,13 @@ foreach inst [$block getInsts] {
 if {[llength $macros] != 8} {
   fail "[llength $macros] macros, expected 8"
 }
-# Each macro reaches the north core edge, or sits right under one that does
+# Each macro reaches the north core edge, or sits $stack_gap under one that does
 foreach macro $macros {
   lassign $macro name x0 y0 x1 y1
   set top $y1
   foreach other $macros {
     lassign $other other_name ox0 oy0 ox1 oy1
-    if {$ox0 == $x0 && $oy1 > $top && abs($oy0 - $top) <= $flush_tolerance} {
+    if {$ox0 == $x0 && $oy1 > $top && abs($oy0 - $top - $stack_gap) <= $flush_tolerance} {
       set top $oy1
     }
   }

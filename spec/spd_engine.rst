@@ -453,6 +453,18 @@ F+1) reach the event unit in the same cycle. A configuration header waits until 
 end, the lanes (queues, write-backs and covariance write-backs included) and the event unit
 are idle. A register write, a coefficient write (written in the cycle of its last beat)
 and a mask change take effect for a frame whose first beat is a step in the next cycle.
+Each lane keeps its own copy of ``WSHIFT``, ``MSHIFT``, ``CSHIFT`` and ``LOCKOUT``, loaded
+in the cycle after the front end's register. A lane first uses them in its adder tree, two
+cycles after the frame's first step, so the copy is never seen at the ports.
+
+Clock gating
+------------
+
+Every register bank has its own ICG, enabled in the cycles that load it. A disabled
+channel's slot opens no lane gate, and its write-back queue entry keeps only the enable
+bit. Each SRAM's clock is gated by its chip enable, because the macro's clock pin draws
+power at every edge. In a step from which no lane loads its window, the window bus from
+the front end reads zero, so its 108 wires do not switch for disabled channels.
 
 Test case files
 ===============

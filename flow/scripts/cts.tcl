@@ -10,21 +10,22 @@ source $::env(SPD_SCRIPTS)/trunk.tcl
 set tree_buffer BUFx12_ASAP7_75t_L
 set gate_size ICGx5_ASAP7_75t_L
 
-# The tree builder would put the memories on a separate macro tree that arrives
-# well before the registers, so their clock pins are off the net while it runs.
+# Memory clock pins sit behind their wrappers' gates
 set memory_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
-    set pin [$inst findITerm clk]
-    lappend memory_pins $pin
-    $pin disconnect
+    lappend memory_pins [$inst findITerm clk]
   }
 }
 
 # Insertion delay is balanced below by hand: the builder's own balancing adds
 # delay chains above the gates and took the latest register to 423 ps.
+# Leaf clusters of at most 25 um: at 40 um, 16 clock pins at the end of 50 um leaf wires
+# saw 60 to 68 ps edges at TT (final-01), over the 60 ps limit.
+set cluster_size 30
+set cluster_diameter 25
 clock_tree_synthesis -buf_list $tree_buffer -root_buf $tree_buffer \
-  -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 40 \
+  -sink_clustering_enable -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter \
   -no_insertion_delay -dont_use_dummy_load -apply_ndr none -repair_clock_nets
 
 proc centre_um {inst} {
@@ -217,30 +218,22 @@ foreach iterm $ungated {
   puts [format "ungated %s: %.1f ps, %d buffers" [[$iterm getInst] getName] $latency $count]
 }
 
-# A memory takes the clock where the nearest gate does, on the H-tree's last
-# level; its chain stands just south of the macro.
+# A memory arrives a cluster level before the gated registers, since its gate drives it
+# through one buffer; its chain stands just south of the macro.
 foreach iterm $memory_pins {
   set memory [$iterm getInst]
+  if {![behind_gate $iterm]} {
+    error "cts: memory [$memory getName] has no clock gate"
+  }
   set pin_box [$iterm getBBox]
   set pin_x [um [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
-  set pin_y [um [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
-  set nearest ""
-  set nearest_distance 1e9
-  foreach gate $gates {
-    lassign [centre_um $gate] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$distance < $nearest_distance} {
-      set nearest $gate
-      set nearest_distance $distance
-    }
-  }
-  set tap_pin [$nearest findITerm CLK]
-  set tap_latency [rise_latency $tap_pin]
-  $iterm connect [$tap_pin getNet]
-  set count [expr {max(1, int(round(($target - $tap_latency) / $step_ps)))}]
   set below [expr {[um [[$memory getBBox] yMin]] - 3.0}]
-  add_chain $iterm $count [list $pin_x $below]
-  puts [format "memory %s: tap %s at %.1f ps, %d buffers" [$memory getName] [[$tap_pin getNet] getName] $tap_latency $count]
+  set latency [rise_latency $iterm]
+  set count [expr {int(round(($target - $latency) / $step_ps))}]
+  if {$count > 0} {
+    add_chain $iterm $count [list $pin_x $below]
+  }
+  puts [format "memory %s: %.1f ps, %d buffers" [$memory getName] $latency $count]
 }
 
 detailed_placement

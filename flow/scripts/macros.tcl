@@ -24,7 +24,7 @@ foreach key {cov0 coef0 hist0 cov1 coef1 hist1} count {1 1 2 1 1 2} {
   }
 }
 
-# HIST A above HIST B, by instance name
+# HIST A above HIST B, by instance name, $stack_gap apart
 proc hist_pair {instances} {
   return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $instances]
 }
@@ -87,7 +87,7 @@ foreach column $columns {
       set box [$inst getBBox]
     }
     $inst setPlacementStatus FIRM
-    set y [um [$box yMin]]
+    set y [expr {[um [$box yMin]] - $stack_gap}]
     puts [format "macro %-8s %-40s %-6s at (%.3f %.3f) to (%.3f %.3f)" $key [$inst getName] \
       [$inst getOrient] [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
   }

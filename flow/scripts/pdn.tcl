@@ -25,8 +25,11 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 # pdngen packs cuts closer than the deck's V6 spacing and V8 closer than the GDS
-# check allows, so both connections set a cut pitch.
-add_pdn_connect -grid core -layers {M6 M9} -cut_pitch 0.114
+# check allows, so both connections set a cut pitch. The M6 to M9 stack takes at most
+# four columns: its M7 pad is as wide as the cut array, and the deck allows M7 no wider
+# than 640 nm (final-01: 188 M7.W.2 markers with the pad across the 1.6 um M9 strap).
+set stack_columns 4
+add_pdn_connect -grid core -layers {M6 M9} -cut_pitch 0.114 -max_columns $stack_columns
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Memories: the core grid's M5 straps reach each macro's M4 rails

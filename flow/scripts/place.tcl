@@ -5,6 +5,16 @@ set_thread_count $::env(NUM_THREADS)
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set reports $::env(SPD_OUT)
 
+# A buffer at each port, and one tie cell a load: the scan swap's tie-low drove 41 pins
+# across the die (final-01: 2.8 ns edges at SS), and nine ports met logic directly.
+set port_buffer BUFx4_ASAP7_75t_L
+set tie_separation 1.0
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
+  set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
+  repair_tie_fanout -separation $tie_separation $library/$cell/$port
+}
+
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -52,6 +52,12 @@ read_slang {*}$slang_args {*}$::env(SPD_FILES)
 setattr -unset init
 hierarchy -check -top $top
 
+# The reader makes each unpacked array a memory. Mapped here, word by word and before
+# the coarse pass can merge words into wider ones, each element's registers keep its
+# name (product[k]), so the netlist's registers pair with the RTL's by name.
+yosys proc
+memory -nowiden
+
 # Coarse synthesis per unit; Booth multipliers and Kogge-Stone carry chains
 synth -top $top -run :fine -booth
 opt -fast -full

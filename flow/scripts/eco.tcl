@@ -1,0 +1,186 @@
+# ECO on the final database: extracted parasitics, timing and electrical repair, new routes for the touched nets, fill
+set ::clock_tree_built 1
+source $::env(SPD_SCRIPTS)/load.tcl
+load_checkpoint $::env(SPD_IN)
+set_thread_count $::env(NUM_THREADS)
+source $::env(SPD_SCRIPTS)/trunk.tcl
+set reports $::env(SPD_OUT)
+set block [ord::get_db_block]
+# Hold: only the misses, with the 4 to 6 ps by which flat timing at the top reads worse;
+# the earlier stages' 15 ps margin would add some 440 buffers for no miss (final-01)
+set hold_margin 5
+proc centre_um {inst} {
+  set box [$inst getBBox]
+  return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+set fillers {}
+foreach vt {L SL R} {
+  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+
+# Parasitics extracted as the sign-off does it (final_views.tcl; final-01 read the same
+# -45.8 ps at SS as the sign-off run). Nets that the repair changes are estimated from
+# the incremental global route.
+foreach {via ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
+  [[ord::get_db_tech] findLayer $via] setResistance $ohms
+}
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+set spef $reports/eco_start.spef
+write_spef $spef
+foreach corner {SS FF} {
+  read_spef -corner $corner $spef
+}
+puts "before the ECO:"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+remove_fillers
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+global_route -start_incremental
+
+# A buffer between each port and the logic it meets (a buffer, inverter or hold cell
+# already serves), inside the core edge next to its pin
+set port_buffer BUFx4_ASAP7_75t_L
+set core [$block getCoreArea]
+set inset 1.0
+set port_index 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set logic 0
+  foreach iterm [$net getITerms] {
+    if {![regexp {^(BUF|INV|HB|CKINV)} [[[$iterm getInst] getMaster] getName]]} {
+      set logic 1
+    }
+  }
+  if {!$logic} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set x [expr {min(max([um [expr {([$box xMin] + [$box xMax]) / 2}]], [um [$core xMin]] + $inset), [um [$core xMax]] - $inset)}]
+  set y [expr {min(max([um [expr {([$box yMin] + [$box yMax]) / 2}]], [um [$core yMin]] + $inset), [um [$core yMax]] - $inset)}]
+  # An output keeps its register's other loads on the register
+  if {[$bterm getIoType] eq "OUTPUT"} {
+    set loads [list -load_pins [get_ports [string map {[ \\[ ] \\]} [$bterm getName]]]]
+  } else {
+    set loads {}
+  }
+  insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]] {*}$loads -location [list $x $y] \
+    -buffer_name port_buffer_$port_index -net_name port_net
+  puts "port buffer on [$bterm getName]"
+  incr port_index
+}
+
+# Clock pins over the clock slew limit (60 ps at TT, where the wire sets the edge much as
+# at SS): the far half of the leaf net's registers get a buffer of their own at their centre.
+set clock_slew_limit 55.0
+set split_index 0
+set split_nets [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set iterm [$inst findITerm CLK]
+  if {[get_property [get_pins "[$inst getName]/CLK"] slew_max] > $clock_slew_limit} {
+    dict set split_nets [[$iterm getNet] getName] [$iterm getNet]
+  }
+}
+dict for {name net} $split_nets {
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      set driver [$iterm getInst]
+    } else {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] < 2} {
+    continue
+  }
+  lassign [centre_um $driver] driver_x driver_y
+  set ranked {}
+  foreach iterm $loads {
+    lassign [centre_um [$iterm getInst]] x y
+    lappend ranked [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $iterm $x $y]
+  }
+  set far [lrange [lsort -real -decreasing -index 0 $ranked] 0 [expr {[llength $ranked] / 2 - 1}]]
+  set pins {}
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach entry $far {
+    lassign $entry distance iterm x y
+    lappend pins {*}[get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [get_nets $name] -load_pins $pins \
+    -location [list [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]] \
+    -buffer_name clkbuf_split_$split_index -net_name clknet_split
+  incr split_index
+}
+puts "leaf clock nets split: $split_index"
+
+# One tie cell a load: the scan swap's tie-low drives 41 pins across the die (2.8 ns edges)
+foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
+  set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
+  repair_tie_fanout $library/$cell/$port
+}
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+
+# Only new and resized cells move while they are legalised
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] \
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Nets of new, resized or moved cells lose their wires and are routed again
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "ECO: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $touched] nets to route again"
+global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+
+# Markers left after the first iterations stay to the last (route-01: 2 from the 4th to the 64th)
+detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 20 -verbose 1
+check_antennas -report_file $reports/antenna.rpt
+
+filler_placement $fillers
+check_placement -verbose
+
+source $::env(SPD_SCRIPTS)/final_views.tcl
