@@ -146,3 +146,6 @@ include flow/checks.mk
 
 # Clock tree, routing and finish
 -include flow/back_end.mk
+
+# Hand-off views: Liberty, abstract LEF and SDC
+include flow/views.mk
