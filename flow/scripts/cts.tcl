@@ -20,10 +20,8 @@ foreach inst [$block getInsts] {
 
 # Insertion delay is balanced below by hand: the builder's own balancing adds
 # delay chains above the gates and took the latest register to 423 ps.
-# Leaf clusters of at most 25 um: at 40 um, 16 clock pins at the end of 50 um leaf wires
-# saw 60 to 68 ps edges at TT (final-01), over the 60 ps limit.
 set cluster_size 30
-set cluster_diameter 25
+set cluster_diameter 40
 clock_tree_synthesis -buf_list $tree_buffer -root_buf $tree_buffer \
   -sink_clustering_enable -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter \
   -no_insertion_delay -dont_use_dummy_load -apply_ndr none -repair_clock_nets
@@ -64,12 +62,51 @@ proc upper_tree_buffers {net} {
   return $found
 }
 
+# Buffers from a gate down to its macro
+proc memory_tree_buffers {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm getIoType] eq "INPUT" && [string match clkbuf_* [$inst getName]]} {
+      lappend found [$inst getName]
+      lappend found {*}[memory_tree_buffers [[$inst findITerm Y] getNet]]
+    }
+  }
+  return $found
+}
+
+proc drives_memory {net} {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    if {[[$inst getMaster] isBlock]} {
+      return 1
+    }
+    if {[string match clkbuf_* [$inst getName]] && [drives_memory [[$inst findITerm Y] getNet]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# A memory's gate drives its clock pin directly, from next to the pin: the builder's
+# buffers under it put the larger macros 30 to 55 ps after the gated registers' mean.
 set collapsed {}
 set gates {}
+set memory_gates {}
 foreach inst [$block getInsts] {
-  if {[is_clock_gate $inst]} {
+  if {![is_clock_gate $inst]} {
+    continue
+  }
+  set gated_net [[$inst findITerm GCLK] getNet]
+  if {[drives_memory $gated_net]} {
+    lappend memory_gates $inst
+    lappend collapsed {*}[memory_tree_buffers $gated_net]
+  } else {
     lappend gates $inst
-    lappend collapsed {*}[upper_tree_buffers [[$inst findITerm GCLK] getNet]]
+    lappend collapsed {*}[upper_tree_buffers $gated_net]
   }
 }
 # remove_buffers takes objects one by one; a name it can't find makes it remove
@@ -83,7 +120,7 @@ if {[llength $collapsed_cells] > 0} {
   remove_buffers {*}$collapsed_cells
 }
 set removed [expr {$buffer_count - [llength [get_cells -quiet clkbuf_*]]}]
-puts "clock gates: [llength $gates], tree buffers removed under them: $removed of [llength $collapsed]"
+puts "clock gates: [llength $gates] and [llength $memory_gates] of memories, tree buffers removed under them: $removed of [llength $collapsed]"
 if {$removed != [llength $collapsed]} {
   error "cts: removed $removed clock buffers, expected [llength $collapsed]"
 }
@@ -107,7 +144,50 @@ set trunk [tree_buffers_from [[$block findBTerm clk] getNet]]
 foreach inst $trunk {
   $inst swapMaster [[ord::get_db] findMaster $trunk_buffer]
 }
-puts "buffers above the gates: [llength $trunk]"
+
+# The builder splits the gates' region until a leaf has at most 15 gates: four levels
+# under the root for 177 gates and registers. The level just above the leaf buffers
+# only doubles and adds 40 ps (gated mean 320 ps at SS with it); without it each buffer
+# above drives four leaf buffers, as in final-01.
+proc drives_only_tree {inst} {
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && ![string match clkbuf_* [[$iterm getInst] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set leaf_parents {}
+foreach inst $trunk {
+  if {![drives_only_tree $inst]} {
+    continue
+  }
+  set children_are_leaves 1
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && [drives_only_tree [$iterm getInst]]} {
+      set children_are_leaves 0
+    }
+  }
+  set driver_is_buffer 0
+  foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match clkbuf_* [[$iterm getInst] getName]]} {
+      set driver_is_buffer 1
+    }
+  }
+  if {$children_are_leaves && $driver_is_buffer} {
+    lappend leaf_parents [get_cells [$inst getName]]
+  }
+}
+set tree_count [llength [get_cells -quiet clkbuf_*]]
+if {[llength $leaf_parents] > 0} {
+  remove_buffers {*}$leaf_parents
+}
+if {$tree_count - [llength [get_cells -quiet clkbuf_*]] != [llength $leaf_parents]} {
+  error "cts: removed [expr {$tree_count - [llength [get_cells -quiet clkbuf_*]]}] clock buffers, expected [llength $leaf_parents]"
+}
+set trunk [tree_buffers_from [[$block findBTerm clk] getNet]]
+puts "buffers above the gates: [llength $trunk], [llength $leaf_parents] removed above the leaf buffers"
 
 # Each gate drives one strong buffer at the centre of its cluster buffers, so
 # that every gated register sees the same two levels below its gate. The gate
@@ -132,6 +212,43 @@ foreach inst $gates {
     -location [list [expr {$sum_x / $loads}] [expr {$sum_y / $loads}]] \
     -buffer_name clkbuf_gate_$gate_index -net_name clknet_gate
   incr gate_index
+}
+
+# Leaf buffers whose registers lie far apart take the strongest size: in final-01, 16 clock
+# pins at the end of 50 um leaf wires saw 60 to 68 ps edges at TT, over the 60 ps limit.
+# The cluster size, not the diameter, bounds these clusters.
+set leaf_reach 25.0
+set leaf_buffer BUFx24_ASAP7_75t_L
+set leaf_upsized 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]] || [drives_only_tree $inst]} {
+    continue
+  }
+  lassign [centre_um $inst] driver_x driver_y
+  set reach 0.0
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lassign [centre_um [$iterm getInst]] x y
+      set reach [expr {max($reach, abs($x - $driver_x) + abs($y - $driver_y))}]
+    }
+  }
+  if {$reach > $leaf_reach} {
+    $inst swapMaster [[ord::get_db] findMaster $leaf_buffer]
+    incr leaf_upsized
+  }
+}
+puts "leaf buffers upsized for reach over $leaf_reach um: $leaf_upsized"
+
+foreach inst $memory_gates {
+  $inst swapMaster [[ord::get_db] findMaster $gate_size]
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set pin_box [$iterm getBBox]
+    }
+  }
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  $inst setLocation $pin_x $pin_y
 }
 
 # Latencies with the tree
