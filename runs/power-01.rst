@@ -1,6 +1,6 @@
-=====================================================
+========================================================
 power-01: standard-cell power of final-01 at three loads
-=====================================================
+========================================================
 
 The sign-off's power check on the final-01 database (commit 2c97b16), once for each load,
 each with its own output folder::
