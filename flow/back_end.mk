@@ -51,3 +51,11 @@ $(FINAL_GDS): $(FINAL) $(STREAM)
 
 $(ECO_GDS): $(ECO) $(STREAM)
 	$(call run,stream,$(STREAM) $(FLOW)/eco $(TOP))
+
+# Layout picture of the final database (units, macros, pins), as for the placed design
+$(FLOW)/final/$(TOP).png: $(FINAL) $(SCRIPTS)/picture.tcl $(SCRIPTS)/picture.py
+	env SPD_IN=$(FINAL) SPD_BOXES=$(FLOW)/final/boxes.txt $(OPENROAD) $(SCRIPTS)/picture.tcl > $(FLOW)/final/picture.log 2>&1
+	klayout -zz -r $(SCRIPTS)/picture.py -rd boxes=$(FLOW)/final/boxes.txt -rd png=$@
+
+.PHONY: picture-final
+picture-final: $(FLOW)/final/$(TOP).png

@@ -5,12 +5,13 @@ design = "design.json"
 
 [vars]
 workload = "test=workload"
+stage = "final"                 # -D stage=eco signs off the ECO's database
 
 # Implementation files
 [files]
 synth = "build/flow/synth/spd_engine.v"
-odb = "build/flow/final/spd_engine.odb"
-gds = "build/flow/final/spd_engine.gds"
+odb = "build/flow/$stage/spd_engine.odb"
+gds = "build/flow/$stage/spd_engine.gds"
 
 # Modes
 [[mode]]

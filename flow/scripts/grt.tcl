@@ -41,6 +41,16 @@ foreach net [tree_nets_from [[$block findBTerm clk] getNet]] {
     incr trunk_nets
   }
 }
+
+# The rule also goes on each gate buffer's net to its cluster buffers: a gate's registers
+# can spread over 70 um, and on default-width wire the far cluster buffer of lane 1's
+# stage 1 gate came 100 ps after the near ones at FF (final-02, insertion 412 ps at SS).
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_gate_* [$inst getName]]} {
+    [[$inst findITerm Y] getNet] setNonDefaultRule $trunk_rule
+    incr trunk_nets
+  }
+}
 puts "trunk nets: $trunk_nets"
 
 # A quarter of each layer's tracks stays free for the detailed router
@@ -60,8 +70,18 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
+# Setup keeps a margin for detailed routing: the extracted slack came 8 to 45 ps below
+# global route's (final-01, final-02). Hold repair stops short of its margin in one call
+# (final-02: +0.3 ps), and a second call finishes it.
+set setup_margin 10
+set hold_passes 3
+repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
+for {set pass 0} {$pass < $hold_passes} {incr pass} {
+  repair_timing -hold -hold_margin $hold_margin
+  if {[sta::time_sta_ui [sta::worst_slack_cmd min]] >= $hold_margin} {
+    break
+  }
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt
