@@ -189,30 +189,68 @@ if {$tree_count - [llength [get_cells -quiet clkbuf_*]] != [llength $leaf_parent
 set trunk [tree_buffers_from [[$block findBTerm clk] getNet]]
 puts "buffers above the gates: [llength $trunk], [llength $leaf_parents] removed above the leaf buffers"
 
-# Each gate drives one strong buffer at the centre of its cluster buffers, so
-# that every gated register sees the same two levels below its gate. The gate
-# itself is sized up; its clock pin stays at 2.1 fF.
+# Leaf buffers move to the centre of their registers: the builder left lane 0's stage 2
+# leaf buffer at one end of 15 registers over 55 um (final-02: 73.1 ps at TT at the far one)
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]] || [drives_only_tree $inst]} {
+    continue
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  set sinks 0
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lassign [centre_um [$iterm getInst]] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr sinks
+    }
+  }
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  $inst setLocation [expr {int($sum_x / $sinks * $dbu)}] [expr {int($sum_y / $sinks * $dbu)}]
+}
+
+# Each gate, sized up (its clock pin stays at 2.1 fF), drives one strong buffer at the
+# centre of its cluster buffers, so that every gated register sees the same two levels
+# below its gate. A cluster buffer more than
+# $repeater_reach um from it takes a repeater half way: in final-02 one 63 um wire from
+# lane 1's stage 1 gate buffer took 100 ps at FF.
 set gate_buffer BUFx24_ASAP7_75t_L
+set repeater_reach 40.0
 set gate_index 0
+set repeaters 0
 foreach inst $gates {
   $inst swapMaster [[ord::get_db] findMaster $gate_size]
   set net [[$inst findITerm GCLK] getNet]
   set sum_x 0.0
   set sum_y 0.0
-  set loads 0
+  set loads {}
   foreach iterm [$net getITerms] {
     if {[$iterm getIoType] eq "INPUT"} {
       lassign [centre_um [$iterm getInst]] x y
       set sum_x [expr {$sum_x + $x}]
       set sum_y [expr {$sum_y + $y}]
-      incr loads
+      lappend loads [list $iterm $x $y]
     }
   }
+  set centre_x [expr {$sum_x / [llength $loads]}]
+  set centre_y [expr {$sum_y / [llength $loads]}]
   insert_buffer -buffer_cell $gate_buffer -net [get_nets [$net getName]] \
-    -location [list [expr {$sum_x / $loads}] [expr {$sum_y / $loads}]] \
-    -buffer_name clkbuf_gate_$gate_index -net_name clknet_gate
+    -location [list $centre_x $centre_y] -buffer_name clkbuf_gate_$gate_index -net_name clknet_gate
   incr gate_index
+  foreach load $loads {
+    lassign $load iterm x y
+    if {abs($x - $centre_x) + abs($y - $centre_y) <= $repeater_reach} {
+      continue
+    }
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    insert_buffer -buffer_cell $gate_buffer -net [get_nets -of_objects $pin] -load_pins $pin \
+      -location [list [expr {($x + $centre_x) / 2}] [expr {($y + $centre_y) / 2}]] \
+      -buffer_name clkbuf_repeater_$repeaters -net_name clknet_repeater
+    incr repeaters
+  }
 }
+puts "gate buffers: $gate_index, repeaters to far cluster buffers: $repeaters"
 
 # Leaf buffers whose registers lie far apart take the strongest size: in final-01, 16 clock
 # pins at the end of 50 um leaf wires saw 60 to 68 ps edges at TT, over the 60 ps limit.
@@ -220,6 +258,7 @@ foreach inst $gates {
 set leaf_reach 25.0
 set leaf_buffer BUFx24_ASAP7_75t_L
 set leaf_upsized 0
+
 foreach inst [$block getInsts] {
   if {![string match clkbuf_* [$inst getName]] || [drives_only_tree $inst]} {
     continue
@@ -314,12 +353,13 @@ puts [format "gated registers: %d, mean latency %.1f ps; ungated registers: %d" 
 
 # Ungated registers and memories get a chain of tree buffers up to the gated
 # registers' mean. One buffer with one light load adds about 27 ps at SS.
+set chain_buffer $tree_buffer
 set step_ps 27.0
 set chain_index 0
 proc add_chain {iterm count location} {
-  global tree_buffer chain_index
+  global chain_buffer chain_index
   for {set i 0} {$i < $count} {incr i} {
-    insert_buffer -buffer_cell $tree_buffer -net [get_nets [[$iterm getNet] getName]] \
+    insert_buffer -buffer_cell $chain_buffer -net [get_nets [[$iterm getNet] getName]] \
       -load_pins [sta_pin $iterm] -location $location \
       -buffer_name clock_balance_$chain_index -net_name clock_balance_net
     incr chain_index

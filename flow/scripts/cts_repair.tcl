@@ -18,7 +18,14 @@ detailed_placement
 
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
+# One call stops short of the margin (final-02: -17.6 ps left); the next finishes it
+set hold_passes 3
+for {set pass 0} {$pass < $hold_passes} {incr pass} {
+  repair_timing -hold -hold_margin $hold_margin
+  if {[sta::time_sta_ui [sta::worst_slack_cmd min]] >= $hold_margin} {
+    break
+  }
+}
 detailed_placement
 check_placement -verbose
 optimize_mirroring

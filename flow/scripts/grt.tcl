@@ -41,16 +41,6 @@ foreach net [tree_nets_from [[$block findBTerm clk] getNet]] {
     incr trunk_nets
   }
 }
-
-# The rule also goes on each gate buffer's net to its cluster buffers: a gate's registers
-# can spread over 70 um, and on default-width wire the far cluster buffer of lane 1's
-# stage 1 gate came 100 ps after the near ones at FF (final-02, insertion 412 ps at SS).
-foreach inst [$block getInsts] {
-  if {[string match clkbuf_gate_* [$inst getName]]} {
-    [[$inst findITerm Y] getNet] setNonDefaultRule $trunk_rule
-    incr trunk_nets
-  }
-}
 puts "trunk nets: $trunk_nets"
 
 # A quarter of each layer's tracks stays free for the detailed router

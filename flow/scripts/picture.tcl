@@ -12,6 +12,9 @@ put_box $file die [$block getDieArea]
 put_box $file core [$block getCoreArea]
 foreach inst [$block getInsts] {
   set name [$inst getName]
+  if {[string match FILLER* [[$inst getMaster] getName]]} {
+    continue
+  }
   if {[[$inst getMaster] isBlock]} {
     set kind macro
   } elseif {[regexp {frontend} $name]} {
