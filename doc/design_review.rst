@@ -38,7 +38,8 @@ result of the last run named in the README.
        the channel's ``CH_EN`` bit rising, selects the initial row.
      - ``test=reset``, ``test=edges`` (disable and re-enable), gate simulation from four
        starts
-     - open: bench runs pass; gate simulation not run
+     - closed: gate simulation of the synthesised and final netlists passes 11 of 11 runs
+       from four starts (sign-off of final-02)
    * - R3
      - Covariance frame: a write two cycles after its read takes the next read's cycle.
      - high
@@ -64,7 +65,7 @@ result of the last run named in the README.
        the enable of every clock gate whose registers carry a reset. ``s_axis_tready``
        stays low through reset and the clear sequence.
      - ``test=reset``, gate simulation from four starts
-     - open: bench runs pass; gate simulation not run
+     - closed: gate simulation passes from four starts (sign-off of final-02)
    * - R6
      - A covariance read right after a covariance frame meets the write-back still in
        flight. A mask change two cycles after the last beat reaches channels still in
@@ -89,9 +90,12 @@ result of the last run named in the README.
      - high
      - Operand isolation by registers: the lane's window register is clocked only for
        enabled channels, the covariance operand register only in covariance frames, and
-       the coefficient capture holds for disabled channels.
+       the coefficient capture holds for disabled channels. The window bus reads zero in
+       steps that no lane loads from, the SRAM clocks are gated by their chip enables, and
+       a disabled channel's write-back entry keeps only its enable bit.
      - power at quarter and full load from bench activity on the routed netlist
-     - open: power not run
+     - open: 40.64% in final-02 (43.15% in power-01); the lanes' mux selects and control
+       registers still switch for every channel
    * - R9
      - A lane synthesising to 11,000 or 24,000 cells makes "nearest 50,000" pick
        LANES = 4 (sixteen macros) or 1 (512 cycles a frame).

@@ -100,3 +100,12 @@ Fixes
 For the gate buffers' nets, the trunk rule of the H-tree, and a setup margin of 10 ps in
 the repair after global route (commit df6115f). The leaf buffers' placement and the quarter
 load's control logic are still open.
+
+Excerpts
+========
+
+``runs/final-02-paths.txt`` (worst setup path at SS and hold path at FF),
+``runs/final-02-clock.txt`` (insertion delay and the clocks check),
+``runs/final-02-congestion.txt`` (global route usage and wire by layer),
+``runs/final-02-power.txt`` (the three loads) and ``runs/final-02.png`` (units and
+macros of the final database, by ``make picture-final``).

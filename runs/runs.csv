@@ -7,3 +7,5 @@ gpl-routability-off,place,0.4,0.0,-7.9,0,,26118,,routability mode off
 place-01,place,1.4,0.0,-9.2,0,,26136,121153,cells with taps and macros; ideal clock
 cts-01,cts,0.0,0.0,11.8,,,,,trial build; tree trial g and repair at SS and FF; placement parasitics
 grt-01,grt,-6.4,-38.0,-3.7,0,,,,trial build; trunk rule on the 23 H-tree nets; after repair
+final-01,final,-45.8,-1177,4.7,0,188,,124912,flow of 2c97b16; extracted; SIGNOFF FAIL on rtl routing drc slack clocks electrical record
+final-02,final,-17.5,-79,-17.0,0,0,27159,125831,RTL 33506a6 flow 3c592fe; extracted; SIGNOFF FAIL on slack and clocks; 26 checks pass
