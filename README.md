@@ -137,5 +137,6 @@ the content of its inputs changes.
 - Clock pin slew at TT: a leaf buffer at one end of a 55 um cluster (same commit).
 - Quarter-load power, 40.64%: the lanes' mux selects and control registers switch for every
   channel, and the balancing buffers of the nine ungated registers run at every load.
-- The ECO stage (`make eco`) is scripted but has not been run on this database.
+- The ECO stage (`make eco`): its repair works, its detailed route broke connectivity on
+  final-02 and was stopped (`runs/eco-01.rst`).
 - `signoff/pending` lists what the sign-off still fails.
