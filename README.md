@@ -19,6 +19,11 @@ slew 73.1 ps at TT against 60 ps). Of the project's own checks, the clock insert
 (411.6 ps at SS against 350 ps) and the quarter-load power ratio (40.64% against 40%)
 fail. The open items are listed below with their causes.
 
+The flow of `d283fdd` (repeaters on long clock branches, centred leaf buffers, repeated
+hold repair) was routed as final-03 (`runs/final-03.rst`): setup -10.7 ps, hold -1.1 ps,
+insertion delay 376.0 ps at SS, quarter load 40.46%, but 43 pins over the slew limit at SS.
+Its sign-off was not finished in this run, so the figures below stay those of final-02.
+
 **RTL freeze.** The RTL is frozen at commit `33506a6`. It synthesises to 114,392 cells,
 13,516 um2 of standard cells and 11,204 um2 of memories. The outline (core 263.25 x
 175.50 um, die 266.49 x 177.66 um) came from 13,595 um2 of standard cells at 54%
@@ -133,8 +138,10 @@ the content of its inputs changes.
   take the clock 114 ps before their registers.
 - Hold at FF and the insertion delay: one gate buffer drove lane 1's stage 1 cluster
   buffers over 74 by 67 um, and its 63 um branch added 100 ps. The flow of `d283fdd` adds
-  repeaters on such branches and centres the leaf buffers; it has not yet been routed.
-- Clock pin slew at TT: a leaf buffer at one end of a 55 um cluster (same commit).
+  repeaters on such branches and centres the leaf buffers: in final-03 hold is -1.1 ps and
+  the insertion maximum 376.0 ps, still over 350 ps.
+- Clock pin slew at TT: a leaf buffer at one end of a 55 um cluster (final-02).
+- Data slew in final-03: 43 pins over 320 ps at SS after detailed routing.
 - Quarter-load power, 40.64%: the lanes' mux selects and control registers switch for every
   channel, and the balancing buffers of the nine ungated registers run at every load.
 - The ECO stage (`make eco`): its repair works, its detailed route broke connectivity on
