@@ -68,15 +68,16 @@ The worst setup paths at SS are the threshold product in lane 0 (``scale_2`` to
 Sign-off
 ========
 
-The whole run was still going at the end of the session's working time. Of the checks
-finished: lock, design, size, coverage, bench, structure, placement, grid, equiv, gatesim,
-mutants, crossings, lvs, rtl, corners, macros and power pass; slack is open on its pending
-row (setup -10.7 ps at SS, hold -1.1 ps at FF); electrical fails with 43 pins over the
-320 ps slew limit at SS, worst ``gen_lane[1].u_lane._31192_/B`` at 346.7 ps, a regression
-against final-02 that the repair after global route did not see.
+``SIGNOFF FAIL``: 25 checks pass; electrical fails; slack and clocks are open on their
+pending rows. Slack: setup -10.7 ps at SS, hold -1.1 ps at FF. Clocks: 2 of 10,883 clock
+pins over 60 ps at TT, the worst 88.5 ps at ``gen_lane[0].u_lane.sum[1]`` (15 pins and
+73.1 ps in final-02). Electrical: 43 pins over the 320 ps slew limit at SS, worst
+``gen_lane[1].u_lane._31192_/B`` at 346.7 ps, a regression against final-02 that the repair
+after global route did not see. The recorded figures of this run were not kept:
+``runs/signoff.csv`` holds final-02's, which the README reports.
 
 final-02 stays the reference of the README; final-03 is better on hold, setup and
-insertion delay and worse on slew.
+insertion delay and worse on data slew and on the worst clock pin.
 
 Excerpts
 ========

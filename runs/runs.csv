@@ -9,4 +9,4 @@ cts-01,cts,0.0,0.0,11.8,,,,,trial build; tree trial g and repair at SS and FF; p
 grt-01,grt,-6.4,-38.0,-3.7,0,,,,trial build; trunk rule on the 23 H-tree nets; after repair
 final-01,final,-45.8,-1177,4.7,0,188,,124912,flow of 2c97b16; extracted; SIGNOFF FAIL on rtl routing drc slack clocks electrical record
 final-02,final,-17.5,-79,-17.0,0,0,27159,125831,RTL 33506a6 flow 3c592fe; extracted; SIGNOFF FAIL on slack and clocks; 26 checks pass
-final-03,final,-10.7,-66.6,-1.1,0,,27314,125891,RTL 33506a6 flow d283fdd; extracted; slack open; electrical fails (43 pins over slew at SS); sign-off not finished
+final-03,final,-10.7,-66.6,-1.1,0,0,27314,125891,RTL 33506a6 flow d283fdd; extracted; SIGNOFF FAIL on electrical (43 pins over slew at SS); slack and clocks open; 25 checks pass

@@ -22,7 +22,7 @@ fail. The open items are listed below with their causes.
 The flow of `d283fdd` (repeaters on long clock branches, centred leaf buffers, repeated
 hold repair) was routed as final-03 (`runs/final-03.rst`): setup -10.7 ps, hold -1.1 ps,
 insertion delay 376.0 ps at SS, quarter load 40.46%, but 43 pins over the slew limit at SS.
-Its sign-off was not finished in this run, so the figures below stay those of final-02.
+Its sign-off fails on electrical, so the figures below stay those of final-02.
 
 **RTL freeze.** The RTL is frozen at commit `33506a6`. It synthesises to 114,392 cells,
 13,516 um2 of standard cells and 11,204 um2 of memories. The outline (core 263.25 x
