@@ -186,8 +186,32 @@ if {[llength $leaf_parents] > 0} {
 if {$tree_count - [llength [get_cells -quiet clkbuf_*]] != [llength $leaf_parents]} {
   error "cts: removed [expr {$tree_count - [llength [get_cells -quiet clkbuf_*]]}] clock buffers, expected [llength $leaf_parents]"
 }
+# The root drives two buffers that each drive two more: the first level only doubles,
+# as the level above the leaf buffers did. Without it the root drives the four quadrant
+# buffers itself on the trunk rule's wide wires.
+set root_net [[$block findBTerm clk] getNet]
+set root ""
+foreach iterm [$root_net getITerms] {
+  if {[$iterm getIoType] eq "INPUT" && [string match clkbuf_* [[$iterm getInst] getName]]} {
+    set root [$iterm getInst]
+  }
+}
+set first_level {}
+foreach iterm [[[$root findITerm Y] getNet] getITerms] {
+  set inst [$iterm getInst]
+  if {[$iterm getIoType] eq "INPUT" && [string match clkbuf_* [$inst getName]] && [drives_only_tree $inst]} {
+    lappend first_level [get_cells [$inst getName]]
+  }
+}
+set tree_count [llength [get_cells -quiet clkbuf_*]]
+if {[llength $first_level] > 0} {
+  remove_buffers {*}$first_level
+}
+if {$tree_count - [llength [get_cells -quiet clkbuf_*]] != [llength $first_level]} {
+  error "cts: removed [expr {$tree_count - [llength [get_cells -quiet clkbuf_*]]}] clock buffers, expected [llength $first_level]"
+}
 set trunk [tree_buffers_from [[$block findBTerm clk] getNet]]
-puts "buffers above the gates: [llength $trunk], [llength $leaf_parents] removed above the leaf buffers"
+puts "buffers above the gates: [llength $trunk], [llength $leaf_parents] removed above the leaf buffers, [llength $first_level] under the root"
 
 # Leaf buffers move to the centre of their registers: the builder left lane 0's stage 2
 # leaf buffer at one end of 15 registers over 55 um (final-02: 73.1 ps at TT at the far one)
@@ -212,13 +236,22 @@ foreach inst [$block getInsts] {
 
 # Each gate, sized up (its clock pin stays at 2.1 fF), drives one strong buffer at the
 # centre of its cluster buffers, so that every gated register sees the same two levels
-# below its gate. A cluster buffer more than
-# $repeater_reach um from it takes a repeater half way: in final-02 one 63 um wire from
-# lane 1's stage 1 gate buffer took 100 ps at FF.
+# below its gate. Cluster buffers more than $far_reach um from that centre get a second
+# strong buffer of their own beside the first, also on the gate. In final-02 one 63 um
+# wire from a shared gate buffer took 100 ps at FF; in final-03 a repeater half way put
+# the 474 registers behind the 36 repeaters at 340 to 376 ps at SS, against a mean of 301.
 set gate_buffer BUFx24_ASAP7_75t_L
-set repeater_reach 40.0
+set far_reach 40.0
 set gate_index 0
-set repeaters 0
+set far_index 0
+proc load_pins {loads} {
+  set pins {}
+  foreach load $loads {
+    set iterm [lindex $load 0]
+    lappend pins {*}[get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  }
+  return $pins
+}
 foreach inst $gates {
   $inst swapMaster [[ord::get_db] findMaster $gate_size]
   set net [[$inst findITerm GCLK] getNet]
@@ -235,22 +268,29 @@ foreach inst $gates {
   }
   set centre_x [expr {$sum_x / [llength $loads]}]
   set centre_y [expr {$sum_y / [llength $loads]}]
-  insert_buffer -buffer_cell $gate_buffer -net [get_nets [$net getName]] \
-    -location [list $centre_x $centre_y] -buffer_name clkbuf_gate_$gate_index -net_name clknet_gate
-  incr gate_index
+  set near {}
+  set far {}
   foreach load $loads {
     lassign $load iterm x y
-    if {abs($x - $centre_x) + abs($y - $centre_y) <= $repeater_reach} {
-      continue
+    if {abs($x - $centre_x) + abs($y - $centre_y) > $far_reach} {
+      lappend far $load
+    } else {
+      lappend near $load
     }
-    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-    insert_buffer -buffer_cell $gate_buffer -net [get_nets -of_objects $pin] -load_pins $pin \
-      -location [list [expr {($x + $centre_x) / 2}] [expr {($y + $centre_y) / 2}]] \
-      -buffer_name clkbuf_repeater_$repeaters -net_name clknet_repeater
-    incr repeaters
   }
+  if {[llength $far] > 0 && [llength $near] > 0} {
+    insert_buffer -buffer_cell $gate_buffer -net [get_nets [$net getName]] -load_pins [load_pins $far] \
+      -location [list $centre_x $centre_y] -buffer_name clkbuf_far_$far_index -net_name clknet_far
+    incr far_index
+    insert_buffer -buffer_cell $gate_buffer -net [get_nets [$net getName]] -load_pins [load_pins $near] \
+      -location [list $centre_x $centre_y] -buffer_name clkbuf_gate_$gate_index -net_name clknet_gate
+  } else {
+    insert_buffer -buffer_cell $gate_buffer -net [get_nets [$net getName]] \
+      -location [list $centre_x $centre_y] -buffer_name clkbuf_gate_$gate_index -net_name clknet_gate
+  }
+  incr gate_index
 }
-puts "gate buffers: $gate_index, repeaters to far cluster buffers: $repeaters"
+puts "gate buffers: $gate_index, second buffers to far cluster buffers: $far_index"
 
 # Leaf buffers whose registers lie far apart take the strongest size: in final-01, 16 clock
 # pins at the end of 50 um leaf wires saw 60 to 68 ps edges at TT, over the 60 ps limit.
@@ -351,27 +391,31 @@ foreach inst [$block getInsts] {
 set target [expr {$gated_total / $gated_count}]
 puts [format "gated registers: %d, mean latency %.1f ps; ungated registers: %d" $gated_count $target [llength $ungated]]
 
-# Ungated registers and memories get a chain of tree buffers up to the gated
-# registers' mean. One buffer with one light load adds about 27 ps at SS.
-set chain_buffer $tree_buffer
-set step_ps 27.0
+# Ungated registers and memories get a chain of buffers up to the gated registers' mean.
+# Ungated registers take every edge, so their chains use the smallest buffer: in
+# final-03 their 35 tree buffers drew 0.26 mW at idle, and a BUFx2 spends about a sixth
+# of a BUFx12's energy an edge. A memory's chain sits behind the memory's gate and
+# drives the macro's clock pin, so it keeps the tree buffer. A chain buffer with one
+# light load adds about 19.5 ps (BUFx2) or 27 ps (BUFx12) at SS.
+set register_chain_buffer BUFx2_ASAP7_75t_L
+set memory_chain_buffer $tree_buffer
+set step_ps {BUFx2_ASAP7_75t_L 19.5 BUFx12_ASAP7_75t_L 27.0}
 set chain_index 0
-proc add_chain {iterm count location} {
-  global chain_buffer chain_index
+proc add_chain {iterm cell location} {
+  global target chain_index step_ps
+  set count [expr {int(round(($target - [rise_latency $iterm]) / [dict get $step_ps $cell]))}]
   for {set i 0} {$i < $count} {incr i} {
-    insert_buffer -buffer_cell $chain_buffer -net [get_nets [[$iterm getNet] getName]] \
+    insert_buffer -buffer_cell $cell -net [get_nets [[$iterm getNet] getName]] \
       -load_pins [sta_pin $iterm] -location $location \
       -buffer_name clock_balance_$chain_index -net_name clock_balance_net
     incr chain_index
   }
+  return [expr {max($count, 0)}]
 }
 
 foreach iterm $ungated {
   set latency [rise_latency $iterm]
-  set count [expr {int(round(($target - $latency) / $step_ps))}]
-  if {$count > 0} {
-    add_chain $iterm $count [centre_um [$iterm getInst]]
-  }
+  set count [add_chain $iterm $register_chain_buffer [centre_um [$iterm getInst]]]
   puts [format "ungated %s: %.1f ps, %d buffers" [[$iterm getInst] getName] $latency $count]
 }
 
@@ -386,10 +430,7 @@ foreach iterm $memory_pins {
   set pin_x [um [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
   set below [expr {[um [[$memory getBBox] yMin]] - 3.0}]
   set latency [rise_latency $iterm]
-  set count [expr {int(round(($target - $latency) / $step_ps))}]
-  if {$count > 0} {
-    add_chain $iterm $count [list $pin_x $below]
-  }
+  set count [add_chain $iterm $memory_chain_buffer [list $pin_x $below]]
   puts [format "memory %s: %.1f ps, %d buffers" [$memory getName] $latency $count]
 }
 

@@ -6,9 +6,13 @@ set_thread_count $::env(NUM_THREADS)
 source $::env(SPD_SCRIPTS)/trunk.tcl
 set reports $::env(SPD_OUT)
 set block [ord::get_db_block]
-# Hold: only the misses, with the 4 to 6 ps by which flat timing at the top reads worse;
-# the earlier stages' 15 ps margin would add some 440 buffers for no miss (final-01)
-set hold_margin 5
+# Every net is routed again below, which moved slack by up to 7 ps either way; the hold
+# margin also covers the 4 to 6 ps by which flat timing at the top reads worse.
+set setup_margin 10
+set hold_margin 10
+# Slew on the router's wires came out up to 8% over global route's (final-03: 346.7 ps
+# against the 320 ps limit at SS)
+set slew_margin 10
 proc centre_um {inst} {
   set box [$inst getBBox]
   return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
@@ -134,8 +138,8 @@ foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
   set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
   repair_tie_fanout $library/$cell/$port
 }
-repair_design
-repair_timing -setup -repair_tns 100
+repair_design -slew_margin $slew_margin
+repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
 # Only new and resized cells move while they are legalised
@@ -176,8 +180,22 @@ dict for {name net} $touched {
 puts "ECO: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $touched] nets to route again"
 global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
 
-# Markers left after the first iterations stay to the last (route-01: 2 from the 4th to the 64th)
-detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 20 -verbose 1
+# The router takes every net that has guides as unrouted and lays new wires over the old
+# ones (eco-01: 3.6 million markers after the first pass). Every signal and clock wire
+# goes, and all nets are routed again on the global route's guides.
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr cleared
+  }
+}
+puts "wires cleared for detailed routing: $cleared nets"
+detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 5 -verbose 1
 check_antennas -report_file $reports/antenna.rpt
 
 filler_placement $fillers

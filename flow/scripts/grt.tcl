@@ -41,6 +41,14 @@ foreach net [tree_nets_from [[$block findBTerm clk] getNet]] {
     incr trunk_nets
   }
 }
+# A gate's second buffer drives cluster buffers 40 um and more from the gate: its net
+# takes the rule too, so that its wire has the resistance that the tree was balanced with.
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_far_* [$inst getName]]} {
+    [[$inst findITerm Y] getNet] setNonDefaultRule $trunk_rule
+    incr trunk_nets
+  }
+}
 puts "trunk nets: $trunk_nets"
 
 # A quarter of each layer's tracks stays free for the detailed router
