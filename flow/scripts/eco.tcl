@@ -10,9 +10,6 @@ set block [ord::get_db_block]
 # margin also covers the 4 to 6 ps by which flat timing at the top reads worse.
 set setup_margin 10
 set hold_margin 10
-# Slew on the router's wires came out up to 8% over global route's (final-03: 346.7 ps
-# against the 320 ps limit at SS)
-set slew_margin 10
 proc centre_um {inst} {
   set box [$inst getBBox]
   return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
@@ -138,7 +135,9 @@ foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
   set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
   repair_tie_fanout $library/$cell/$port
 }
-repair_design -slew_margin $slew_margin
+# No repair_design here: the nets that it adds have no parasitics until extraction, so on
+# final-03 its ten buffers came out at 505 ps of slew and -21 ps of setup. Slew and
+# capacitance keep their margin at global route instead.
 repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 

@@ -61,8 +61,11 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
-# Slew and capacitance, then timing, each followed by legalisation and a reroute of the nets it moved
-repair_design
+# Slew and capacitance, then timing, each followed by legalisation and a reroute of the nets it moved.
+# Extraction read slews up to 8% above global route's (final-03: 346.7 ps on pins that
+# global route put under the 320 ps limit), so slew and capacitance keep a 10% margin.
+set slew_margin 10
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
