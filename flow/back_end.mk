@@ -52,10 +52,15 @@ $(FINAL_GDS): $(FINAL) $(STREAM)
 $(ECO_GDS): $(ECO) $(STREAM)
 	$(call run,stream,$(STREAM) $(FLOW)/eco $(TOP))
 
-# Layout picture of the final database (units, macros, pins), as for the placed design
-$(FLOW)/final/$(TOP).png: $(FINAL) $(SCRIPTS)/picture.tcl $(SCRIPTS)/picture.py
-	env SPD_IN=$(FINAL) SPD_BOXES=$(FLOW)/final/boxes.txt $(OPENROAD) $(SCRIPTS)/picture.tcl > $(FLOW)/final/picture.log 2>&1
-	klayout -zz -r $(SCRIPTS)/picture.py -rd boxes=$(FLOW)/final/boxes.txt -rd png=$@
+# Layout pictures of the final and ECO databases (units, macros, pins), as for the placed design
+define picture_rule
+$(FLOW)/$(1)/$(TOP).png: $(2) $(SCRIPTS)/picture.tcl $(SCRIPTS)/picture.py
+	env SPD_IN=$(2) SPD_BOXES=$(FLOW)/$(1)/boxes.txt $(OPENROAD) $(SCRIPTS)/picture.tcl > $(FLOW)/$(1)/picture.log 2>&1
+	klayout -zz -r $(SCRIPTS)/picture.py -rd boxes=$(FLOW)/$(1)/boxes.txt -rd png=$$@
+endef
+$(eval $(call picture_rule,final,$(FINAL)))
+$(eval $(call picture_rule,eco,$(ECO)))
 
-.PHONY: picture-final
+.PHONY: picture-final picture-eco
 picture-final: $(FLOW)/final/$(TOP).png
+picture-eco: $(FLOW)/eco/$(TOP).png

@@ -1,4 +1,4 @@
-# ECO on the final database: extracted parasitics, timing and electrical repair, new routes for the touched nets, fill
+# ECO on the final database: extracted parasitics, clock, setup and hold repair, every net routed again, fill
 set ::clock_tree_built 1
 source $::env(SPD_SCRIPTS)/load.tcl
 load_checkpoint $::env(SPD_IN)
@@ -21,8 +21,8 @@ foreach vt {L SL R} {
 }
 
 # Parasitics extracted as the sign-off does it (final_views.tcl; final-01 read the same
-# -45.8 ps at SS as the sign-off run). Nets that the repair changes are estimated from
-# the incremental global route.
+# -45.8 ps at SS as the sign-off run). Nets that the repair adds have no parasitics
+# until the stage's final extraction.
 foreach {via ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
   [[ord::get_db_tech] findLayer $via] setResistance $ohms
 }
@@ -80,10 +80,40 @@ foreach bterm [$block getBTerms] {
   incr port_index
 }
 
+# A copy of a clock buffer, on the same input net, takes over some of its loads. Unlike a
+# buffer in series, it keeps the registers' depth in the tree.
+set clone_index 0
+proc clone_clock_buffer {driver loads location} {
+  global block clone_index
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set clone [odb::dbInst_create $block [$driver getMaster] clkbuf_clone_$clone_index]
+  set net [odb::dbNet_create $block clknet_clone_$clone_index]
+  $net setSigType CLOCK
+  lassign $location x y
+  $clone setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
+  $clone setPlacementStatus PLACED
+  [$clone findITerm A] connect [[$driver findITerm A] getNet]
+  [$clone findITerm Y] connect $net
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  incr clone_index
+  return $net
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
 # Clock pins over the clock slew limit (60 ps at TT, where the wire sets the edge much as
-# at SS): the far half of the leaf net's registers get a buffer of their own at their centre.
+# at SS): the far half of the leaf net's registers get a copy of the leaf buffer at their centre.
 set clock_slew_limit 55.0
-set split_index 0
 set split_nets [dict create]
 foreach inst [$block getInsts] {
   if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
@@ -94,17 +124,16 @@ foreach inst [$block getInsts] {
     dict set split_nets [[$iterm getNet] getName] [$iterm getNet]
   }
 }
+set split_count 0
 dict for {name net} $split_nets {
-  set driver ""
+  set driver [net_driver $net]
   set loads {}
   foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] eq "OUTPUT"} {
-      set driver [$iterm getInst]
-    } else {
+    if {[$iterm getIoType] ne "OUTPUT"} {
       lappend loads $iterm
     }
   }
-  if {[llength $loads] < 2} {
+  if {[llength $loads] < 2 || ![string match BUF* [[$driver getMaster] getName]]} {
     continue
   }
   lassign [centre_um $driver] driver_x driver_y
@@ -114,21 +143,51 @@ dict for {name net} $split_nets {
     lappend ranked [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $iterm $x $y]
   }
   set far [lrange [lsort -real -decreasing -index 0 $ranked] 0 [expr {[llength $ranked] / 2 - 1}]]
-  set pins {}
+  set far_loads {}
   set sum_x 0.0
   set sum_y 0.0
   foreach entry $far {
     lassign $entry distance iterm x y
-    lappend pins {*}[get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    lappend far_loads $iterm
     set sum_x [expr {$sum_x + $x}]
     set sum_y [expr {$sum_y + $y}]
   }
-  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [get_nets $name] -load_pins $pins \
-    -location [list [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]] \
-    -buffer_name clkbuf_split_$split_index -net_name clknet_split
-  incr split_index
+  clone_clock_buffer $driver $far_loads [list [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]]
+  incr split_count
 }
-puts "leaf clock nets split: $split_index"
+puts "leaf clock nets split: $split_count"
+
+# Insertion delay: a cluster buffer whose registers' clock arrives later than
+# $insertion_ceiling_ps at SS gets a copy of its own driver, beside that driver and on
+# the same gate's net. In final-04 the 30 registers of one cluster 60 um from its gate
+# arrived at 345 to 355 ps behind a buffer that drove six such clusters (33 fF, 99 ps
+# edge at the cluster buffer), against a limit of 350 ps and a next latest of 328 ps.
+set insertion_ceiling_ps 340.0
+set late_clusters [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise] > $insertion_ceiling_ps} {
+    set cluster [net_driver [[$inst findITerm CLK] getNet]]
+    if {$cluster ne "" && [string match BUF* [[$cluster getMaster] getName]]} {
+      dict set late_clusters [$cluster getName] $cluster
+    }
+  }
+}
+set late_count 0
+dict for {name cluster} $late_clusters {
+  set input [$cluster findITerm A]
+  set upper [net_driver [$input getNet]]
+  if {$upper eq "" || ![string match BUF* [[$upper getMaster] getName]] || [llength [[$input getNet] getITerms]] < 3} {
+    continue
+  }
+  set net [clone_clock_buffer $upper [list $input] [centre_um $upper]]
+  $net setNonDefaultRule [$block findNonDefaultRule clock_trunk]
+  puts "late cluster $name: own copy of [$upper getName]"
+  incr late_count
+}
+puts "late clusters given their own driver: $late_count"
 
 # One tie cell a load: the scan swap's tie-low drives 41 pins across the die (2.8 ns edges)
 foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
