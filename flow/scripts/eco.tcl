@@ -194,10 +194,13 @@ foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
   set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
   repair_tie_fanout $library/$cell/$port
 }
-# No repair_design here: the nets that it adds have no parasitics until extraction, so on
-# final-03 its ten buffers came out at 505 ps of slew and -21 ps of setup. Slew and
-# capacitance keep their margin at global route instead.
-repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
+# Setup repair only sizes cells and swaps pins and Vt, so that every net keeps its
+# extracted parasitics. A net that a repair makes or merges has none until the stage's
+# final extraction: on final-03 repair_design's ten buffers came out at 505 ps of slew
+# and -21 ps of setup, and on final-04 a buffer removed by repair_timing left a BUFx10 on
+# 48 loads and 98 fF (-36.2 ps). Slew and capacitance keep their margin at global route.
+repair_timing -setup -repair_tns 100 -setup_margin $setup_margin -skip_buffering -skip_buffer_removal \
+  -skip_gate_cloning
 repair_timing -hold -hold_margin $hold_margin
 
 # Only new and resized cells move while they are legalised
