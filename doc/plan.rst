@@ -105,6 +105,20 @@ The insertion delay from the ``clk`` pin to every sink, memory clock pins includ
 be at most 350 ps at SS, since the probe hub and the decoder balance their trees to this
 block's. Port budgets count from the mean clock arrival at the registers.
 
+The tree is built at SS in three parts. An H-tree of BUFx24 buffers, on a rule of five
+times the minimum width on M5 and M6, takes the clock from the pin to the gates: the root
+drives four quadrant buffers, and these drive the 16 buffers that each feed 8 to 10
+gates. Below each gate, one BUFx24 at the centre of the gate's cluster buffers drives
+them, so every gated register sees the same two levels under its gate. Cluster buffers
+more than 40 um from that centre hang on a second BUFx24 beside the first, since a long
+branch from a shared buffer is what set the latest registers in the first layouts. A
+cluster buffer (BUFx12, or BUFx24 where its registers reach more than 25 um) drives at
+most 30 registers within 40 um, from their centre. A memory's gate stands at the macro's
+clock pin. The nine ungated registers and the memories are then brought to the gated
+registers' mean latency by short buffer chains, BUFx2 for the registers since they
+switch at every load, BUFx12 for the memories. After routing, the ECO stage gives a
+cluster whose registers still arrive after 340 ps a copy of its driver of its own.
+
 Reset and scan
 ==============
 
