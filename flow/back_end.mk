@@ -15,20 +15,17 @@ FINAL := $(FLOW)/final/$(TOP).odb
 FINAL_GDS := $(FLOW)/final/$(TOP).gds
 ECO := $(FLOW)/eco/$(TOP).odb
 ECO_GDS := $(FLOW)/eco/$(TOP).gds
-ECO_VT := $(FLOW)/eco_vt/$(TOP).odb
-ECO_VT_GDS := $(FLOW)/eco_vt/$(TOP).gds
 
 TRUNK := $(SCRIPTS)/trunk.tcl
 VIEWS := $(SCRIPTS)/final_views.tcl
 STREAM := $(SCRIPTS)/stream.sh
 
-.PHONY: cts grt route finish eco eco-vt
+.PHONY: cts grt route finish eco
 cts: $(CTS_REPAIR)
 grt: $(GRT)
 route: $(DRT)
 finish: $(FINAL_GDS)
 eco: $(ECO_GDS)
-eco-vt: $(ECO_VT_GDS)
 
 # $(call back_stage,folder,script,input,further inputs,corners)
 define back_stage
@@ -48,18 +45,12 @@ $(eval $(call back_stage,final,finish,$(DRT),$(SDC) $(VIEWS),$(BACK_CORNERS)))
 # ECO on the final database, with its own extraction
 $(eval $(call back_stage,eco,eco,$(FINAL),$(SDC) $(TRUNK) $(VIEWS),$(BACK_CORNERS)))
 
-# Last setup misses on the ECO's routed database by Vt swaps, which change no wire
-$(eval $(call back_stage,eco_vt,eco_vt,$(ECO),$(SDC) $(VIEWS),$(BACK_CORNERS)))
-
 # GDS: the DEF with the kit's cell layouts, streamed by klayout with the platform's layer map
 $(FINAL_GDS): $(FINAL) $(STREAM)
 	$(call run,stream,$(STREAM) $(FLOW)/final $(TOP))
 
 $(ECO_GDS): $(ECO) $(STREAM)
 	$(call run,stream,$(STREAM) $(FLOW)/eco $(TOP))
-
-$(ECO_VT_GDS): $(ECO_VT) $(STREAM)
-	$(call run,stream,$(STREAM) $(FLOW)/eco_vt $(TOP))
 
 # Layout pictures of the final and ECO databases (units, macros, pins), as for the placed design
 define picture_rule
@@ -69,9 +60,7 @@ $(FLOW)/$(1)/$(TOP).png: $(2) $(SCRIPTS)/picture.tcl $(SCRIPTS)/picture.py
 endef
 $(eval $(call picture_rule,final,$(FINAL)))
 $(eval $(call picture_rule,eco,$(ECO)))
-$(eval $(call picture_rule,eco_vt,$(ECO_VT)))
 
-.PHONY: picture-final picture-eco picture-eco-vt
+.PHONY: picture-final picture-eco
 picture-final: $(FLOW)/final/$(TOP).png
 picture-eco: $(FLOW)/eco/$(TOP).png
-picture-eco-vt: $(FLOW)/eco_vt/$(TOP).png

@@ -80,16 +80,15 @@ foreach bterm [$block getBTerms] {
   incr port_index
 }
 
-# A copy of a buffer, on the same input net, takes over some of its loads. Unlike a
-# buffer in series, it keeps the loads' depth: for a clock buffer, the registers' place in
-# the tree.
+# A copy of a clock buffer, on the same input net, takes over some of its loads. Unlike a
+# buffer in series, it keeps the registers' depth in the tree.
 set clone_index 0
-proc clone_buffer {driver loads location prefix sig_type} {
+proc clone_clock_buffer {driver loads location} {
   global block clone_index
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  set clone [odb::dbInst_create $block [$driver getMaster] ${prefix}_clone_$clone_index]
-  set net [odb::dbNet_create $block ${prefix}_clone_net_$clone_index]
-  $net setSigType $sig_type
+  set clone [odb::dbInst_create $block [$driver getMaster] clkbuf_clone_$clone_index]
+  set net [odb::dbNet_create $block clknet_clone_$clone_index]
+  $net setSigType CLOCK
   lassign $location x y
   $clone setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
   $clone setPlacementStatus PLACED
@@ -101,41 +100,6 @@ proc clone_buffer {driver loads location prefix sig_type} {
   }
   incr clone_index
   return $net
-}
-
-proc clone_clock_buffer {driver loads location} {
-  return [clone_buffer $driver $loads $location clkbuf CLOCK]
-}
-
-# The far half of a net's loads, by distance from its driver, and their centre
-proc far_half {driver loads} {
-  lassign [centre_um $driver] driver_x driver_y
-  set ranked {}
-  foreach iterm $loads {
-    lassign [centre_um [$iterm getInst]] x y
-    lappend ranked [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $iterm $x $y]
-  }
-  set far [lrange [lsort -real -decreasing -index 0 $ranked] 0 [expr {[llength $ranked] / 2 - 1}]]
-  set far_loads {}
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach entry $far {
-    lassign $entry distance iterm x y
-    lappend far_loads $iterm
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-  }
-  return [list $far_loads [list [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]]]
-}
-
-proc load_iterms {net} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] ne "OUTPUT"} {
-      lappend loads $iterm
-    }
-  }
-  return $loads
 }
 
 proc net_driver {net} {
@@ -163,12 +127,32 @@ foreach inst [$block getInsts] {
 set split_count 0
 dict for {name net} $split_nets {
   set driver [net_driver $net]
-  set loads [load_iterms $net]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "OUTPUT"} {
+      lappend loads $iterm
+    }
+  }
   if {[llength $loads] < 2 || ![string match BUF* [[$driver getMaster] getName]]} {
     continue
   }
-  lassign [far_half $driver $loads] far_loads centre
-  clone_clock_buffer $driver $far_loads $centre
+  lassign [centre_um $driver] driver_x driver_y
+  set ranked {}
+  foreach iterm $loads {
+    lassign [centre_um [$iterm getInst]] x y
+    lappend ranked [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $iterm $x $y]
+  }
+  set far [lrange [lsort -real -decreasing -index 0 $ranked] 0 [expr {[llength $ranked] / 2 - 1}]]
+  set far_loads {}
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach entry $far {
+    lassign $entry distance iterm x y
+    lappend far_loads $iterm
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  clone_clock_buffer $driver $far_loads [list [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]]
   incr split_count
 }
 puts "leaf clock nets split: $split_count"
@@ -226,37 +210,6 @@ foreach inst [$block getInsts] {
   }
 }
 puts "tree buffers feeding the gates resized to $gate_feed_buffer: $feed_count"
-
-# Large nets whose edges come within a fifth of the 320 ps slew limit: the far half of the
-# loads gets a copy of the net's buffer at their centre. Routing every net again moves such
-# edges by up to a fifth: in final-04 a 60-load net in lane 1 read 282.3 ps in the final
-# database and 338.7 ps after the ECO stage's routing (11 nets above 256 ps).
-set slew_ceiling_ps [expr {0.8 * 320.0}]
-set large_fanout 16
-set data_splits 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [llength [$net getITerms]] <= $large_fanout} {
-    continue
-  }
-  set driver [net_driver $net]
-  if {$driver eq "" || [string match clkbuf_* [$driver getName]] || ![string match BUF* [[$driver getMaster] getName]]} {
-    continue
-  }
-  set loads [load_iterms $net]
-  set worst 0.0
-  foreach iterm $loads {
-    set slew [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
-    set worst [expr {max($worst, $slew)}]
-  }
-  if {$worst <= $slew_ceiling_ps} {
-    continue
-  }
-  lassign [far_half $driver $loads] far_loads centre
-  clone_buffer $driver $far_loads $centre split SIGNAL
-  puts [format "large net %s: %d loads, %.1f ps, far half on a copy of %s" [$net getName] [llength $loads] $worst [$driver getName]]
-  incr data_splits
-}
-puts "large nets split for slew: $data_splits"
 
 # One tie cell a load: the scan swap's tie-low drives 41 pins across the die (2.8 ns edges)
 foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
