@@ -92,10 +92,11 @@ result of the last run named in the README.
        enabled channels, the covariance operand register only in covariance frames, and
        the coefficient capture holds for disabled channels. The window bus reads zero in
        steps that no lane loads from, the SRAM clocks are gated by their chip enables, and
-       a disabled channel's write-back entry keeps only its enable bit.
+       a disabled channel's write-back entry keeps only its enable bit. The clock tree's
+       ungated balancing chains use BUFx2 and the buffers that feed the gates BUFx16f.
      - power at quarter and full load from bench activity on the routed netlist
-     - open: 40.64% in final-02 (43.15% in power-01); the lanes' mux selects and control
-       registers still switch for every channel
+     - closed: 39.88% in final-04 (40.64% in final-02, 43.15% in power-01); the last
+       points came from the clock tree's always-on buffers
    * - R9
      - A lane synthesising to 11,000 or 24,000 cells makes "nearest 50,000" pick
        LANES = 4 (sixteen macros) or 1 (512 cycles a frame).
