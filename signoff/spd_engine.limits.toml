@@ -4,7 +4,8 @@
 
 kind = "block"
 kit = "asap7"
-cells = 100000                  # ceiling: twice the planned 50,000 placed standard cells
+cells = 230000                  # ceiling: twice the planned size, corrected at the first synthesis
+                                # to about 115,000 cells at two lanes (first estimate 50,000 placed)
 
 [limits]
 ir_drop_pct = 2.0               # static drop on each supply rail
@@ -79,3 +80,9 @@ max = 512
 [[goal]]
 figure = "bench_max_event_latency_cycles"
 max = 21
+
+# Outline, fixed at RTL freeze: a 1.5:1 core holding the synthesised cells and the eight
+# memories at 54% (263.25 x 175.50 um), with its margin to the die (266.49 x 177.66 um).
+[[goal]]
+figure = "die_area_um2"
+max = 47345
