@@ -3,6 +3,8 @@
 # Floorplan
 set utilisation 0.54
 set aspect 1.5
+# Outline fixed at RTL freeze (plan, Outline): 650 rows make a 263.25 x 175.50 um core
+set core_rows 650
 set macro_halo 2.0
 set minimum_channel 14.0
 # Stacked HIST macros: abutted, the lower macro's top pin (read_data[0]) lies 24 nm

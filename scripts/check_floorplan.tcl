@@ -8,6 +8,10 @@ set target_utilisation 0.54
 set utilisation_tolerance 0.005
 set target_aspect 1.5
 set aspect_tolerance 0.002
+# Outline fixed at RTL freeze, in um
+set target_core {263.25 175.50}
+set target_die {266.49 177.66}
+set outline_tolerance 0.001
 set minimum_halo 2.0
 set minimum_channel 14.0
 set flush_tolerance 0.05
@@ -88,6 +92,18 @@ foreach {name box} [list die $die core $core] {
 }
 if {$aspect != $target_aspect} {
   fail "flow setting aspect $aspect, target $target_aspect"
+}
+
+# Frozen outline
+foreach {name box target} [list die $die $target_die core $core $target_core] {
+  lassign $target width height
+  set measured_width [microns $block [$box dx]]
+  set measured_height [microns $block [$box dy]]
+  if {abs($measured_width - $width) > $outline_tolerance || abs($measured_height - $height) > $outline_tolerance} {
+    fail [format "%s %.3f x %.3f um, frozen outline %.2f x %.2f um" $name $measured_width $measured_height $width $height]
+  } else {
+    pass [format "%s matches the frozen outline" $name]
+  }
 }
 
 # Macros: clock end south, one row flush with the north core edge, lane 0 west,

@@ -1,4 +1,4 @@
-# Floorplan: outline from the synthesised area, macro row, pins
+# Floorplan: the frozen outline, macro row, pins
 source $::env(SPD_SCRIPTS)/load.tcl
 read_physical_libraries
 read_verilog $::env(SPD_NETLIST)
@@ -6,7 +6,8 @@ link_design $::env(SPD_TOP)
 
 set block [ord::get_db_block]
 
-# Outline: 54% of the core holds the standard cells and the macros
+# Outline fixed at RTL freeze: the core's row count is a setting, so that a later
+# netlist cannot move the block's edges
 set row_height 0.27
 set site_width 0.054
 set cell_area 0.0
@@ -20,11 +21,7 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_target [expr {($cell_area + $macro_area) / $utilisation}]
-
-# An even row count makes 1.5 x the height a whole number of sites.
-set rows [expr {2 * int(ceil(sqrt($core_target / $aspect) / $row_height / 2.0))}]
-set core_height [expr {$rows * $row_height}]
+set core_height [expr {$core_rows * $row_height}]
 set core_width [expr {$aspect * $core_height}]
 
 # Margins in the same ratio keep the die at 1.5 too.
