@@ -65,8 +65,9 @@ module spd_engine #(
   logic [LANES*9-1:0]  slot_channel;
   logic [LANES-1:0]    slot_enable;
   logic [LANES-1:0]    slot_history_valid;
-  logic [LANES-1:0]    slot_tail;
   logic [LANES*16-1:0] slot_frame;
+  logic [LANES-1:0]    tail_next;
+  logic                tail_second_next;
   logic [LANES-1:0]    cov_slot_valid;
   logic [LANES*9-1:0]  cov_slot_channel;
   logic [LANES-1:0]    cov_slot_tail;
@@ -129,8 +130,9 @@ module spd_engine #(
     .slot_channel       (slot_channel),
     .slot_enable        (slot_enable),
     .slot_history_valid (slot_history_valid),
-    .slot_tail          (slot_tail),
     .slot_frame         (slot_frame),
+    .tail_next          (tail_next),
+    .tail_second_next   (tail_second_next),
     .cov_slot_valid     (cov_slot_valid),
     .cov_slot_channel   (cov_slot_channel),
     .cov_slot_tail      (cov_slot_tail),
@@ -149,6 +151,7 @@ module spd_engine #(
 
     spd_lane #(
       .LANES     (LANES),
+      .LANE      (l),
       .HIST_TAIL (HIST_TAIL)
     ) u_lane (
       .clk                (clk),
@@ -166,8 +169,9 @@ module spd_engine #(
       .slot_channel       (slot_channel[9*l +: 9]),
       .slot_enable        (slot_enable[l]),
       .slot_history_valid (slot_history_valid[l]),
-      .slot_tail          (slot_tail[l]),
       .slot_frame         (slot_frame[16*l +: 16]),
+      .tail_next          (tail_next[l]),
+      .tail_second_next   (tail_second_next),
       .cov_slot_valid     (cov_slot_valid[l]),
       .cov_slot_channel   (cov_slot_channel[9*l +: 9]),
       .cov_slot_tail      (cov_slot_tail[l]),

@@ -43,8 +43,9 @@ module spd_frontend #(
   output logic [LANES*9-1:0]  slot_channel,
   output logic [LANES-1:0]    slot_enable,
   output logic [LANES-1:0]    slot_history_valid,
-  output logic [LANES-1:0]    slot_tail,
   output logic [LANES*16-1:0] slot_frame,
+  output logic [LANES-1:0]    tail_next,
+  output logic                tail_second_next,
 
   output logic [LANES-1:0]    cov_slot_valid,
   output logic [LANES*9-1:0]  cov_slot_channel,
@@ -98,6 +99,7 @@ module spd_frontend #(
   logic [15:0] frame_number;
   logic [15:0] flush_frame;
   logic [7:0]  cov_count;
+  logic        next_cov;
   logic        flush_active;
   logic        flush_second;
   logic        cov_flush_active;
@@ -123,12 +125,10 @@ module spd_frontend #(
   // Engine idle for a header
   logic        request_pending;
   logic        engine_idle;
-  logic        next_cov;
   logic        cov_pace;
   logic        cov_parity;
 
   always_comb begin
-    next_cov = (cov_period != 8'd0) && (cov_count == cov_period - 8'd1);
     cov_free = !cov_flush_active & (cov_settle == 3'd0);
     cov_pace = in_frame ? frame_cov : next_cov;
     cov_parity = in_frame ? frame_cov : (next_cov & !cov_free);
@@ -277,9 +277,14 @@ module spd_frontend #(
   assign cov_flush_fire = cov_flush_active & (phase == cov_phase) & !rst;
 
   // Control registers
-  logic control_clock;
-  logic generating_next;
-  logic clear_active_next;
+  logic       control_clock;
+  logic       generating_next;
+  logic       clear_active_next;
+  logic       period_write;
+  logic [7:0] cov_period_next;
+  logic [7:0] cov_count_next;
+  logic       flush_active_next;
+  logic       flush_second_next;
 
   always_comb begin
     generating_next = generating;
@@ -292,6 +297,36 @@ module spd_frontend #(
     if (rst) begin
       generating_next = 1'b0;
       clear_active_next = 1'b1;
+    end
+  end
+
+  // next_cov is registered from the next count and period, so that its compare stays out
+  // of the step decisions, which fan out to both lanes
+  always_comb begin
+    period_write = commit_register & (commit_operand[7:0] == 8'h10);
+    cov_period_next = period_write ? head_data[7:0] : cov_period;
+    cov_count_next = cov_count;
+    if (frame_start) begin
+      cov_count_next = next_cov ? 8'd0 : cov_count + 8'd1;
+    end
+    if (period_write) begin
+      cov_count_next = '0;
+    end
+  end
+
+  // Flush state of the next cycle
+  always_comb begin
+    flush_active_next = flush_active;
+    flush_second_next = flush_second;
+    if (frame_end) begin
+      flush_active_next = 1'b1;
+      flush_second_next = 1'b0;
+    end
+    if (flush_fire) begin
+      flush_second_next = 1'b1;
+      if (flush_second) begin
+        flush_active_next = 1'b0;
+      end
     end
   end
 
@@ -318,6 +353,7 @@ module spd_frontend #(
       cov_read_pending <= 1'b0;
       frames_started <= '0;
       cov_count <= '0;
+      next_cov <= 1'b0;
       flush_active <= 1'b0;
       flush_second <= 1'b0;
       cov_flush_active <= 1'b0;
@@ -349,13 +385,12 @@ module spd_frontend #(
         frame_cov <= next_cov;
         frame_number <= frames_started;
         frames_started <= frames_started + 16'd1;
-        cov_count <= next_cov ? 8'd0 : cov_count + 8'd1;
       end
+      cov_count <= cov_count_next;
+      next_cov <= (cov_period_next != 8'd0) && (cov_count_next == cov_period_next - 8'd1);
       if (frame_end) begin
         in_frame <= 1'b0;
         flush_frame <= frame_number;
-        flush_active <= 1'b1;
-        flush_second <= 1'b0;
         cov_flush_active <= frame_cov;
         cov_flush_index <= '0;
       end
@@ -366,12 +401,8 @@ module spd_frontend #(
       end
 
       // Flush steps
-      if (flush_fire) begin
-        flush_second <= 1'b1;
-        if (flush_second) begin
-          flush_active <= 1'b0;
-        end
-      end
+      flush_active <= flush_active_next;
+      flush_second <= flush_second_next;
       if (cov_flush_fire) begin
         cov_flush_index <= cov_flush_index + 2'd1;
         if (cov_flush_index == 2'd3) begin
@@ -388,9 +419,6 @@ module spd_frontend #(
       end else if (payload_take) begin
         in_packet <= !head_last;
         packet_count <= commit_length;
-      end
-      if (commit_register && commit_operand[7:0] == 8'h10) begin
-        cov_count <= '0;
       end
       if (commit_cov_read) begin
         cov_read_pending <= 1'b1;
@@ -571,6 +599,8 @@ module spd_frontend #(
     flush_odd_history = flush_second ? history_valid[511] : history_valid[509];
   end
 
+  logic [LANES-1:0] slot_tail;
+
   always_comb begin
     slot_valid = '0;
     slot_channel = '0;
@@ -657,6 +687,19 @@ module spd_frontend #(
     end
     if (flush_odd_valid && flush_odd_enable) begin
       history_set[flush_odd_channel] = 1'b1;
+    end
+  end
+
+  // Tail slots of the next cycle, for the lanes' registered window selects. The first flush
+  // step gives channels 510 and 509, the second 511.
+  always_comb begin
+    tail_second_next = flush_second_next;
+    for (int l = 0; l < LANES; l++) begin
+      if (flush_second_next) begin
+        tail_next[l] = flush_active_next & (511 % LANES == l);
+      end else begin
+        tail_next[l] = flush_active_next & (510 % LANES == l || 509 % LANES == l);
+      end
     end
   end
 
@@ -846,6 +889,7 @@ module spd_frontend #(
   // flush and the next covariance frame's steps, never meet on one lane
   always_ff @(posedge clk) begin
     if (!rst) begin
+      assert (next_cov == ((cov_period != 8'd0) && (cov_count == cov_period - 8'd1)));
       for (int l = 0; l < LANES; l++) begin
         assert (32'(main_even_valid && 32'(main_even_channel) % LANES == l)
                 + 32'(main_odd_valid && 32'(main_odd_channel) % LANES == l)

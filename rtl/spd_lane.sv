@@ -12,6 +12,7 @@
 // responses from the event unit; covariance response; busy.
 module spd_lane #(
   parameter int LANES = 2,
+  parameter int LANE = 0,
   parameter int HIST_TAIL = 13
 ) (
   input  logic         clk,
@@ -32,8 +33,9 @@ module spd_lane #(
   input  logic [8:0]   slot_channel,
   input  logic         slot_enable,
   input  logic         slot_history_valid,
-  input  logic         slot_tail,
   input  logic [15:0]  slot_frame,
+  input  logic         tail_next,
+  input  logic         tail_second_next,
 
   input  logic         cov_slot_valid,
   input  logic [8:0]   cov_slot_channel,
@@ -110,16 +112,44 @@ module spd_lane #(
     end
   end
 
+  // Tail select and flush step, registered here from the front end's values for the next
+  // cycle. They drive all 96 window bits. Taken from the slot instead, they would put the
+  // front end's step decode in front of those loads, across the die.
+  localparam logic [2:0] FIRST_OFFSET = (510 % LANES == LANE) ? 3'd2 : 3'd1;
+
+  logic       tail_select;
+  logic       tail_second;
+  logic [2:0] tail_offset;
+  logic       tail_select_clock;
+
+  spd_clkgate u_tail_select_gate (
+    .clk       (clk),
+    .enable    (rst | tail_next | tail_select),
+    .scan_en   (scan_en),
+    .gated_clk (tail_select_clock)
+  );
+
+  always_ff @(posedge tail_select_clock) begin
+    if (rst) begin
+      tail_select <= 1'b0;
+    end else begin
+      tail_select <= tail_next;
+    end
+    tail_second <= tail_second_next;
+  end
+
+  // The tail slot's channel less 508 is its first sample in window_tail: 510 or 509 in the
+  // first flush step, 511 in the second
+  assign tail_offset = tail_second ? 3'd3 : FIRST_OFFSET;
+
   // Window source: the lane's slice of the shared window in a frame, the tail register
   // after the last beat
   logic [95:0] main_slice;
   logic [95:0] tail_slice;
-  logic [2:0]  tail_offset;
   logic [95:0] window_next;
 
   always_comb begin
     main_slice = window_main;
-    tail_offset = slot_channel[2:0] - 3'd4;
     for (int k = 0; k < 8; k++) begin
       if (32'(tail_offset) + 32'(k) <= 7) begin
         tail_slice[12*k +: 12] = window_tail[12*(32'(tail_offset) + 32'(k)) +: 12];
@@ -127,7 +157,7 @@ module spd_lane #(
         tail_slice[12*k +: 12] = '0;
       end
     end
-    window_next = slot_tail ? tail_slice : main_slice;
+    window_next = tail_select ? tail_slice : main_slice;
   end
 
   // Pipeline control
@@ -671,6 +701,10 @@ module spd_lane #(
       assert (!(bank_write[0] && bank_read[0]) && !(bank_write[1] && bank_read[1]));
       assert (!lock_valid || (queue_count != 4'd0 && (!head_enable || 8'(lock_channel >> ROW_SHIFT) == head_row)));
       assert (!(queue_count == 4'(QUEUE_DEPTH) && queue_push && !lock_valid));
+
+      // Tail slots are exactly those of channels 509..511
+      assert (!slot_valid || tail_select == (slot_channel >= 9'd509));
+      assert (!(slot_valid && tail_select) || tail_offset == slot_channel[2:0] - 3'd4);
     end
   end
 
