@@ -34,7 +34,7 @@
       "+test=random"
     ]
   },
-  "spec": "spec/spd_engine.rst",
+  "spec": "doc/specification.rst",
   "model": "model/spd_model.py",
   "macros": ["fakeram_256x128", "fakeram7_256x256", "fakeram_256x64"],
   "platform": "asap7",

@@ -266,7 +266,12 @@ Flow control and ordering
   ``s_axis_tready`` falls until the header is executed. Payload beats after an executed
   header are not held. Sample beats are never held for this rule.
 - The first beat of a frame waits in the same way while a covariance read has been
-  executed but its row has not yet been copied into the response buffer.
+  executed but its row has not yet been copied into the response buffer. The response's
+  first beat is offered on ``m_axis`` in the cycle after that copy. Until then ``s_axis``
+  accepts, after the read's header, only the beats that the input buffer can hold: two,
+  or one when the next frame is a covariance frame. With a frame sent right behind a
+  read, for example, its beat 2 (beat 1 of a covariance frame) is accepted at the
+  earliest in the cycle in which the response's first beat is offered.
 - In a covariance frame, sample beats are accepted at most every other cycle, so a
   covariance frame takes 512 cycles. An ordinary frame takes 256 cycles, back to back.
 - Sample beats are held while the event queue's free entries are fewer than the events
@@ -399,6 +404,18 @@ figures, since its flush steps follow beat 255 at the same distance. Each event 
 ahead adds one cycle. The testbench measured at most 12 cycles (``test=workload``,
 ``test=pause``, ``test=covariance``), against the bound of 21.
 
+History rows
+------------
+
+Lane l keeps the history of channel c = ``LANES`` r + l in row r of its two HIST banks, so
+at two lanes row 200 of lane 0 holds channel 400 and row 200 of lane 1 channel 401. A
+bank row is written only by the clear sequence and by the write-back of an enabled
+channel. A disabled channel's token goes through the lane and the event unit like any
+other, but its write-back queue entry makes no write, to a bank or to the tail store.
+None of this shows at the ports, so it is checked by an assertion bound into each lane
+of the RTL (``tb/spd_engine_monitors.sv``): every bank and tail-store write must be to the
+row of a channel that was enabled in its last slot.
+
 History tail store
 ------------------
 
@@ -455,7 +472,10 @@ are idle. A register write, a coefficient write (written in the cycle of its las
 and a mask change take effect for a frame whose first beat is a step in the next cycle.
 Each lane keeps its own copy of ``WSHIFT``, ``MSHIFT``, ``CSHIFT`` and ``LOCKOUT``, loaded
 in the cycle after the front end's register. A lane first uses them in its adder tree, two
-cycles after the frame's first step, so the copy is never seen at the ports.
+cycles after the frame's first step, so the copy is never seen at the ports. Reset loads
+every copy with its register's reset value, so from the first cycle after reset each copy
+equals its register, except in the one cycle after a register write changes it. The
+same bound assertions check this in every cycle out of reset.
 
 Clock gating
 ------------
