@@ -591,6 +591,9 @@ def scenario_covariance():
             stimulus.register(SHIFTS, shifts_value(10, 4, 0))
             enabled -= {3, 505}
             stimulus.enable(enabled)
+        if index == 5:
+            # covariance frame right behind a read: its first beat waits for the row
+            stimulus.covariance_read(6)
         if index == 6:
             stimulus.register(SHIFTS, shifts_value(10, 4, 1))
         stimulus.frame(frames[index])
@@ -601,6 +604,15 @@ def scenario_covariance():
         stimulus.frame(samples)
     for channel in list(range(8)) + list(range(500, CHANNELS)):
         stimulus.covariance_read(channel)
+    # ordinary frame right behind a read
+    stimulus.frame(noise_frames(rng, 1, 300)[0])
+
+    # COV_N above 4: the fifth frame after the write is a covariance frame (K counts to 4)
+    stimulus.register(COV_N, 5)
+    for samples in noise_frames(rng, 5, 300):
+        stimulus.frame(samples)
+    stimulus.covariance_read(2)
+    stimulus.covariance_read(509)
     stimulus.end()
     return stimulus
 

@@ -53,7 +53,7 @@ mapfile -t runs < <(design_query '[print(p) for p in design["bench"]["plusargs"]
 # shellcheck disable=SC2086
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
   -DSPD_LANES=$lanes --top-module "$bench_top" -j "$threads" --Mdir "$object_dir" -o "$bench_top" \
-  "$model_dir"/*.v tb/ICGx1_ASAP7_75t_L.sv $rtl_files $bench_files \
+  "$model_dir"/*.v tb/ICGx1_ASAP7_75t_L.sv $rtl_files $bench_files tb/spd_engine_monitors.sv \
   > "$log_dir/build.log" 2>&1 || { tail -20 "$log_dir/build.log"; fail "Verilator build failed, see $log_dir/build.log"; }
 
 # The define must have reached the top: the model holds a lane with index LANES - 1
@@ -68,8 +68,8 @@ for plusargs in "${runs[@]}"; do
   # shellcheck disable=SC2086
   timeout "$run_limit" "$object_dir/$bench_top" $plusargs "+period_ns=$period_ns" > "$log" 2>&1
   status=$?
-  # Verilator's own report lines after $finish start with "- "
-  last_line=$(grep -v '^- ' "$log" | tail -n 1)
+  # Verilator's own report lines after $finish start with "- ", and the lane monitors' CHECK lines follow the verdict
+  last_line=$(grep -v -E '^- |^CHECK ' "$log" | tail -n 1)
   if [[ "$last_line" == "BENCH PASS" ]] && ! grep -q -E '^BENCH FAIL|%Error|Assertion failed' "$log"; then
     passed=$((passed + 1))
     echo "  $name: BENCH PASS"

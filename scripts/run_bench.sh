@@ -34,7 +34,7 @@ bench_files=$(python3 -c 'import json; print(" ".join(json.load(open("design.jso
 
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
   --top-module spd_engine_tb -j "$threads" --Mdir "$object_dir" -o spd_engine_tb \
-  $model_dir/*.v tb/ICGx1_ASAP7_75t_L.sv $rtl_files $bench_files \
+  $model_dir/*.v tb/ICGx1_ASAP7_75t_L.sv $rtl_files $bench_files tb/spd_engine_monitors.sv \
   > "$log_dir/build.log" 2>&1 || { tail -40 "$log_dir/build.log"; exit 1; }
 
 # Scenarios: arguments, else every plusargs entry of design.json

@@ -182,6 +182,14 @@ module spd_engine_tb;
   int beats_dropped = 0;
   longint beat_cycle [int];
 
+  // Covariance reads against their responses on m_axis
+  int cov_reads_accepted = 0;
+  int cov_responses_sent = 0;
+  int cov_response_offered = 0;
+  int beats_after_read = 0;
+  int beats_after_read_limit = 2;
+  int cov_reads_followed = 0;
+
   // Figures
   int frame_cycles_max = 0;
   int frame_pairs = 0;
@@ -573,6 +581,10 @@ module spd_engine_tb;
       packets_coefficient++;
     end else if (opcode == 3 && length == 1) begin
       packets_cov_read++;
+      // The input buffer holds two beats, or one ahead of a covariance frame
+      cov_reads_accepted++;
+      beats_after_read = 0;
+      beats_after_read_limit = (cov_period != 0 && cov_counter == cov_period - 1) ? 1 : 2;
     end else begin
       packets_dropped++;
     end
@@ -636,6 +648,10 @@ module spd_engine_tb;
     cov_counter = 0;
     back_to_back_clean = 1'b0;
     beat_cycle.delete();
+    cov_reads_accepted = 0;
+    cov_responses_sent = 0;
+    cov_response_offered = 0;
+    beats_after_read = 0;
   endtask
 
   // Latency of one event from its completing beat
@@ -724,6 +740,11 @@ module spd_engine_tb;
           end
         end
 
+        // Covariance response on m_axis, numbered in the order of the reads
+        if (m_axis_tvalid === 1'b1 && m_axis_tuser === 1'b1) begin
+          cov_response_offered = cov_responses_sent + 1;
+        end
+
         // s_axis beat
         if (s_axis_tvalid === 1'b1 && s_axis_tready !== 1'b1 && !low) begin
           input_held_cycles++;
@@ -736,6 +757,18 @@ module spd_engine_tb;
           end else if (low) begin
             report_error("s_axis handshake while rst_n is low");
           end else begin
+            // A frame's first beat after a covariance read waits in the input buffer until
+            // the row has been read, so no further beat is taken before the response
+            if (cov_response_offered < cov_reads_accepted) begin
+              beats_after_read++;
+              if (beats_after_read == beats_after_read_limit) begin
+                cov_reads_followed++;
+              end
+              if (beats_after_read == beats_after_read_limit + 1) begin
+                report_error($sformatf("s_axis beat %0d after covariance read %0d accepted before its response was offered on m_axis (at most %0d)",
+                                       beats_after_read, cov_reads_accepted, beats_after_read_limit));
+              end
+            end
             accept_beat(s_axis_tdata, s_axis_tuser, s_axis_tlast);
             accept_count++;
             last_accept_time = $realtime;
@@ -748,6 +781,9 @@ module spd_engine_tb;
         if (m_fire) begin
           m_beat_count++;
           progress_cycle = cycle;
+          if (m_axis_tuser === 1'b1 && m_axis_tlast === 1'b1) begin
+            cov_responses_sent++;
+          end
           compare_output(m_axis_tdata, m_axis_tuser, m_axis_tlast);
           if (figure_latency && m_axis_tuser === 1'b0) begin
             measure_event(m_axis_tdata);
@@ -1179,6 +1215,8 @@ module spd_engine_tb;
                  reset_edge_handshakes);
       end
     end
+    $display("CHECK covariance reads: %0d reads, %0d with the input buffer full before the response, no beat taken beyond it",
+             packets_cov_read, cov_reads_followed);
     print_figures();
     end_run();
   end
