@@ -27,8 +27,16 @@ both lane counts is in ``runs/``.
 Outline
 =======
 
-The core area follows from 54% utilisation of standard cells plus memories at the first
-floorplan:
+The outline is fixed. It was derived once, from the first synthesis, and the floorplan
+takes these numbers as they stand instead of recomputing them from each netlist, so a
+later netlist of a different size cannot move a macro or a pin.
+
+The core holds the standard cells and the eight memories at 54% utilisation:
+(13,595 + 11,204) um\ :sup:`2` / 0.54 = 45,924 um\ :sup:`2`. At a width of 1.5 times the
+height, that is a height of 174.97 um, which we round up to whole rows: 650 rows of
+0.27 um give 175.50 um, and the width is 1.5 x 175.50 = 263.25 um. The die adds four rows
+(1.08 um) above and below the core and 1.5 times that (1.62 um) on each side, so the
+margin keeps the aspect ratio.
 
 ===========================  ==================
 item                         value
@@ -41,8 +49,7 @@ die width x height           266.49 x 177.66 um
 utilisation at floorplan     53.7%
 ===========================  ==================
 
-The width is 1.5 times the height. ``scripts/check_floorplan.tcl`` holds the built
-floorplan to these numbers.
+``scripts/check_floorplan.tcl`` holds the built floorplan to these numbers.
 
 Memories
 ========
@@ -63,10 +70,28 @@ lane    memory                   orientation  pins face
 
 Each channel is faced by two pin edges, so the wide buses of a lane (COEF 128, COV 2 x 256,
 HIST 4 x 64) stay in that lane's channel. Both orientations bring the control and clock
-end south, towards the logic. The channels take the core width left after the memories:
-48.3 um for each lane channel (768 data pins) and 32.3 um for the centre channel (512
-data pins), in proportion to the pins that face them. The row is flush with the north
-core edge and 84 um tall, which leaves a logic band of 91.5 um.
+end south, towards the logic. The row is flush with the north core edge and 84 um tall,
+which leaves a logic band of 91.5 um.
+
+The channels share the core width left after the memories in proportion to the data
+pins that face them. The memories take 2 x 33.25 + 4 x 16.72 = 133.38 um, and the two
+back-to-back pairs (COEF against HIST in each lane) keep 0.432 um between them, which
+leaves 263.25 - 133.38 - 0.86 = 129.01 um. A lane channel is faced by the data pins of
+COV and COEF (512 + 256 = 768), the centre channel by those of the four HIST memories
+(4 x 128 = 512), so the split is 3 : 2 : 3:
+
+================  =========  ===========  =============================
+channel           data pins  width        vertical tracks (M3 + M5)
+================  =========  ===========  =============================
+lane 0, lane 1    768        48.33 um     1,342 + 1,006
+centre            512        32.35 um     898 + 673
+================  =========  ===========  =============================
+
+A lane channel's width is rounded down to whole placement sites (0.054 um) and the
+centre channel takes the rest. Every data pin of a channel can turn south on its own
+vertical track with a third of the tracks in use, which leaves room for the capture
+and write registers that sit in the channel. Both widths are well above the 14 um
+minimum of the first floorplan.
 
 Pins
 ====
@@ -118,6 +143,51 @@ clock pin. The nine ungated registers and the memories are then brought to the g
 registers' mean latency by short buffer chains, BUFx2 for the registers since they
 switch at every load, BUFx12 for the memories. After routing, the ECO stage gives a
 cluster whose registers still arrive after 340 ps a copy of its driver of its own.
+
+The sizes follow from the loads. The 16 leaf buffers of the H-tree each serve a sixteenth
+of the die, about 67 x 44 um, so no gate lies more than about 40 um from its buffer, and
+the 168 gates of the routed netlist give about ten to a buffer, 21 fF of ICG clock pins
+(2.13 fF each) plus their wires. A full cluster is 30 SDFH clock pins of 0.46 fF, 14 fF,
+and within 40 um of its centre it adds about 150 to 250 um of wire (a Steiner estimate)
+at the platform's 0.145 fF/um, so 35 to 50 fF in all. A BUFx12 gives 56 ps of transition
+at 46 fF at SS and 38 ps at TT, where the clock slew limit of 60 ps applies. A cluster
+that reaches beyond 25 um has about twice the wire, and a BUFx24 drives it (39 ps at 46
+fF, 68 ps at 92 fF). final-04 read 41.9 ps at the worst clock pin at TT. The balancing
+chains use BUFx2, about 20 ps a stage at SS with a 0.52 fF input, since these buffers
+switch every cycle whether or not the block is busy.
+
+Repair margins
+==============
+
+The flow repairs each stage against limits a little tighter than sign-off's, by what
+the later stages took away in earlier runs:
+
+====================================  ========  ==============================================
+margin                                value     reason
+====================================  ========  ==============================================
+hold (``cts_repair``, global route)   15 ps     extraction took 10 ps from global route's hold
+                                                (final-04: +15.0 ps at global route, +5.0 ps
+                                                in the extracted final database, at FF), and 5
+                                                ps stay for the parent's flat timing, which
+                                                reads hold inside a block a few ps worse
+slew and capacitance (global route)   10%       extraction read up to 8% above global route
+                                                (final-03: 346.7 ps on pins that global route
+                                                had put under 320 ps)
+fanout (repair_design)                32 loads  derived below
+====================================  ========  ==============================================
+
+Neither Liberty nor the SDC limits fanout, so repair_design left large nets alone as
+long as a big enough buffer met slew at global route. In final-04 a 102-load net
+(BUFx8, 78.5 fF, 139.8 ps) carried the worst setup path, where it cost 81.3 ps in the
+buffer and 131.9 ps in the NOR2 after it, and a 60-load net (BUFx10) grew by a fifth
+when the ECO stage routed it again and gave the one slew miss. The 102-load net puts
+0.77 fF on each load, pin and wire, and a longer net about 0.96 fF, so a net of 32 loads
+carries 25 to 31 fF. The 60-load net's edge was 282 ps before the reroute and 339 ps
+after it. Half the loads on the same buffer give roughly half the edge, so a growth of a
+fifth after routing again stays far below 320 ps. A tighter bound costs buffers that
+switch with their nets at every load: on the same global placement, repair_design added
+808 buffers on 492 nets at 32 loads and 1,542 buffers on 809 nets at 24, for 0.4 ps of
+setup between them (-1.5 and -1.1 ps after placement repair, ideal clock).
 
 Reset and scan
 ==============
