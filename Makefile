@@ -129,6 +129,11 @@ check-floorplan: $(CHECK_FLOORPLAN) $(CHECK_PLACED)
 ci:
 	scripts/ci.sh
 
+# The flow to the hand-off database, the whole sign-off and the project's checks (hours)
+.PHONY: signoff
+signoff:
+	env NUM_THREADS=$(NUM_THREADS) FLOW=$(FLOW) scripts/signoff_all.sh
+
 clean-flow:
 	rm -rf $(FLOW)
 
@@ -149,3 +154,4 @@ include flow/checks.mk
 
 # Hand-off views: Liberty, abstract LEF and SDC
 include flow/views.mk
+include flow/handoff.mk

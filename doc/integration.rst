@@ -1,0 +1,339 @@
+=================
+Integration notes
+=================
+
+``spd_engine`` is delivered as a hard block of 266.49 x 177.66 um on ASAP7. It has one
+clock, ``clk`` (909 ps in the functional mode, 10 ns in scan shift), one synchronous
+reset, the probe-hub stream on the west edge, the event stream on the east edge and the
+test ports on the south edge. Signals are routed on M1 to M7 inside the block, and the
+supplies come in on M9. These notes give what the chip integrator needs to place,
+clock, time and power the block, and how each view is built again.
+
+The block is not signed off. Its sign-off ends in SIGNOFF OPEN with one open item: 27
+pins of one 60-load net in lane 1 read up to 338.7 ps of slew at FF against the 320 ps
+limit (314.3 ps at SS). Setup, hold, clocks, DRC, LVS and IR drop pass.
+
+The figures below come from the run final-04 on its ECO database (the hand-off
+database, ``build/flow/eco``). Each table names the run that made its figures: the
+sign-off of that database, the project's own checks on it, or the hand-off build
+(``make handoff``) from it. A later run will replace them here.
+
+Views
+=====
+
+``make handoff`` builds every view from the hand-off database into ``build/handoff``,
+and ``build/handoff/MANIFEST`` gives the sha256 of each file, the commit of the
+repository (marked when the working tree was modified) and the sha256 of the database.
+
+================================  ====================================================
+file                              content
+================================  ====================================================
+``spd_engine.gds``                layout, streamed by the ECO stage
+``spd_engine.lef``                abstract: size, pins, obstructions on M1 to M7
+``spd_engine_SS.lib``             timing model at SS (see Timing models)
+``spd_engine_TT.lib``             timing model at TT
+``spd_engine_FF.lib``             timing model at FF
+``spd_engine.v``                  final netlist, without fillers and taps
+``spd_engine.odb``                routed database
+``spd_engine.def``                routed DEF
+``spd_engine_SS.spef``            parasitics for SS
+``spd_engine_FF.spef``            parasitics for FF
+``spd_engine_func.sdc``           constraints of the functional mode, as the sign-off
+                                  reads them, written flat at SS
+``spd_engine_shift.sdc``          constraints of scan shift, written the same way
+``timing/MODE_CORNER_setup.rpt``  worst setup paths of each group, at SS and FF in
+                                  both modes
+``timing/MODE_CORNER_hold.rpt``   worst hold paths of each group
+``timing/MODE_CORNER_ports.rpt``  worst setup and hold path of every port
+``power/LOAD.json``               the sign-off's power report at idle, quarter and
+                                  full load
+``power/LOAD_instances.tsv.gz``   its power of every instance
+================================  ====================================================
+
+The kit's extraction rules hold one RC corner, so the two SPEF files carry the same
+extraction: the ECO stage's, with the same rules and via resistances as the sign-off's.
+
+In ``spd_engine_shift.sdc`` scan enable is held at 1 by case analysis. OpenSTA then
+passes no clock edge through the ICGs, whose test enable is ``scan_en``, and leaves
+every gated register untimed. The shift reports in ``timing/`` therefore hold the SE
+pins of the scan flops at 1 and leave ``scan_en`` free at the ICGs. They also time
+``scan_en`` itself to the ICGs within the 10 ns cycle.
+
+Pins
+====
+
+Pins are placed by ``place_pins`` within the regions below, so their order within a
+group follows the placement rather than the bit index. The LEF gives every position.
+Distances are measured from the die's south-west corner.
+
+==============================  =====  =====  ==================  =====
+ports                           edge   layer  position             count
+==============================  =====  =====  ==================  =====
+``s_axis_*``, ``rst_n``         west   M4     y = 43.9 to 53.4    37
+``m_axis_*``                    east   M4     y = 83.6 to 90.0    68
+``clk``                         south  M5     x = 132.25          1
+``scan_en``                     south  M5     x = 137.34          1
+``scan_in``, ``scan_out``       south  M5     see below           16
+==============================  =====  =====  ==================  =====
+
+=====  ==============  ===============
+chain  ``scan_in`` x   ``scan_out`` x
+=====  ==============  ===============
+0      8.0             25.3
+1      41.3            58.6
+2      74.7            88.0
+3      108.0           121.3
+4      141.3           154.6
+5      174.6           187.9
+6      207.9           221.2
+7      241.2           254.6
+=====  ==============  ===============
+
+Both streams sit just below the memory row, beside the front end (west) and the event
+unit (east). Each scan chain's pair stands above its eighth of the die, in um from the
+west edge.
+
+Clock
+=====
+
+The probe hub and the decoder balance their trees to this block's insertion delay. It
+is measured from the ``clk`` pin to every sink, the eight memory clock pins included,
+with the late derate of 5% and the SDC's driver (BUFx4) on the pin, by
+``scripts/insertion_delay.tcl`` on the extracted database:
+
+======  =========  =========  ==========  =========  ==================================
+corner  mean       minimum    maximum     limit      run
+======  =========  =========  ==========  =========  ==================================
+SS      281.2 ps   242.3 ps   340.7 ps    350 ps     final-04, project check
+FF      179.4 ps   151.9 ps   225.3 ps    none       final-04, project check
+======  =========  =========  ==========  =========  ==================================
+
+The minimum is the clock pin of lane 0's covariance memory, and the maximum one of lane
+1's product registers. The port budgets count from the mean, which is what the
+neighbours balance to.
+
+============================================  ========  =======  ==================
+figure                                        value     limit    run
+============================================  ========  =======  ==================
+skew of the port registers at SS              22.3 ps   45.5 ps  final-04, sign-off
+worst clock pin slew at TT                    41.9 ps   60 ps    final-04, sign-off
+============================================  ========  =======  ==================
+
+The timing models carry the tree as ``min_clock_tree_path`` and ``max_clock_tree_path``
+on ``clk``, from an ideal rising edge at the pin, without the SDC's driver and without
+derates:
+
+======  ======================  ======================  ==============================
+corner  min_clock_tree_path     max_clock_tree_path     run
+======  ======================  ======================  ==============================
+SS      197.0 ps                299.2 ps                hand-off of final-04
+FF      130.0 ps                205.5 ps                hand-off of final-04
+======  ======================  ======================  ==============================
+
+These are smaller than the table above by the driver's delay (about 26 ps at SS) and the
+derate. The parent's own tree drives the pin, and its timer applies its own derates.
+
+Ports
+=====
+
+The budgets are the specification's. Every input and output delay counts from the mean
+clock arrival at the block's registers (the SDC names a register near the mean as the
+reference pin), so a neighbour balanced to that arrival sees the budget as stated.
+
+==============================  =============  =========  =========  ====================
+ports                           mode           input      output     load, driver
+==============================  =============  =========  =========  ====================
+``s_axis_*``, ``rst_n``         func           360 ps     360 ps     5 fF, BUFx4
+``m_axis_*``                    func           430 ps     430 ps     10 fF, BUFx4
+``scan_*``                      func           360 ps     360 ps     5 fF, BUFx4
+every port                      shift          3,000 ps   3,000 ps   5 fF, BUFx4
+==============================  =============  =========  =========  ====================
+
+The budgets are maximum delays, and the minimum is 0 on every port. ``clk`` has the same
+BUFx4 driver in the SDC. Every port is buffered inside the block. ``s_axis_tready`` and
+``m_axis_tvalid`` come from registers, never combinationally from an input.
+
+Timing
+======
+
+Worst slack of the hand-off's timing reports, with the extracted parasitics and the 5%
+derates, against the sign-off of the same database:
+
+=====  ======  ============  ==========  ==================  =================
+mode   corner  setup         hold        sign-off setup      sign-off hold
+=====  ======  ============  ==========  ==================  =================
+func   SS      +5.3 ps       +22.7 ps    +5.3 ps             +22.7 ps
+func   FF      +203.3 ps     +9.9 ps     +203.3 ps           +9.9 ps
+shift  SS      +5,471.3 ps   +22.7 ps    +6,556.6 ps         +22.7 ps
+shift  FF      +6,000.6 ps   +4.6 ps     +6,724.3 ps         +9.9 ps
+=====  ======  ============  ==========  ==================  =================
+
+The hand-off figures are from the hand-off of final-04 and the sign-off figures from
+its sign-off. The functional figures agree. In shift the hand-off reports add the
+paths that the sign-off's figures do not show: ``scan_en`` to the ICGs (the setup
+figures) and ``scan_in[3]`` to the first flop of its chain (the hold figure at FF).
+
+Timing models
+=============
+
+Each Liberty model is written by ``write_timing_model`` in an OpenROAD session of its
+own corner, from the func SDC without the driver on ``clk``. ``write_timing_model``
+counts that driver into every arc otherwise, and it sets aside the port delays, the
+output loads and the derates. The models therefore:
+
+- carry no on-chip variation: the parent's timer must apply its own derates;
+- start every arc at an ideal edge on ``clk`` and assume the SDC's BUFx4 on each data
+  input;
+- give one clock-to-output arc a port, the late arrival without derate; the parent's
+  early derate on that arc stands in for the block's early arrival at the receivers'
+  hold checks;
+- give ``scan_en`` setup and hold arcs like any input; the parent holds it by mode.
+
+``scripts/check_views.py`` holds every arc of each model to the block's own timing at
+that corner under the same conditions, computed in the same session from the database
+and its parasitics: each output's arrival at its SDC load, and for each input the worst
+of arrival, capture latency and setup or hold time over its endpoints. The hand-off of
+final-04 agreed within 0.05 ps, against a tolerance of 1 ps.
+
+The arcs count from the edge at the ``clk`` pin, so they include the block's insertion
+delay. An input must hold for up to 141 ps at SS (114 ps at FF) after the edge reaches
+the pin, which a neighbour whose registers are clocked with this block's, one insertion
+delay after the pin, meets by construction.
+
+Against the same reference, the models that ``make views`` wrote for final-04 before
+this hand-off were 33 to 42 ps late on clock-to-output at SS, 25 ps short on setup and
+25 ps long on hold (13 to 17 ps and 9 ps at FF). They counted the SDC's driver on
+``clk`` into every arc and added their load table to an arrival that already carried
+the SDC's 5 or 10 fF. Their check held only the port list and the corner order, so it
+passed them. They must not be used.
+
+Reset
+=====
+
+``rst_n`` is synchronous to ``clk`` and active low. The parent releases it on a clock
+edge, like any input of the hub's budget (360 ps).
+
+#. At the first rising edge where ``rst_n`` is 0, ``s_axis_tready`` and
+   ``m_axis_tvalid`` fall. A beat whose handshake falls on that edge is discarded.
+#. While ``rst_n`` is 0, every frame, packet, queued event and response is discarded,
+   and every register returns to its reset value.
+#. After ``rst_n`` rises, a clear sequence writes zero to every history and covariance
+   row in 256 cycles. ``s_axis_tready`` and ``m_axis_tvalid`` stay 0 throughout.
+#. ``s_axis_tready`` then rises. The first beat is accepted in the cycle after it
+   rises, like any other.
+
+The coefficient rows keep their contents through a reset, and ``CH_EN`` resets to 0, so
+firmware writes the coefficients and then ``CH_EN`` before the first frame. The full
+sequence is in the specification, section Reset.
+
+Scan
+====
+
+Every flop is an SDFH scan flop, 10,883 of them in eight chains stitched by placement.
+Shift runs at 100 MHz with ``scan_en`` at 1, and capture at the functional clock with
+``scan_en`` at 0. ``scan_en`` is also the test enable of every ICG, so every gated
+register is clocked in shift.
+
+SDFH has only a QN output, so every flop inverts. A bit shifted in at ``scan_in[i]``
+leaves ``scan_out[i]`` unchanged after an even number of flops and inverted after an
+odd number:
+
+=======================  =======  ==========================  ==========================
+chains                   flops    scan_out against scan_in    run
+=======================  =======  ==========================  ==========================
+0, 1, 3, 4, 6            1,360    same polarity               final-04, project check
+2, 5, 7                  1,361    inverted                    final-04, project check
+=======================  =======  ==========================  ==========================
+
+``make check-scan`` flushed 256 bits through every chain of final-04's ECO netlist,
+which is the hand-off netlist, at 100 MHz with no mismatch. The ATPG tool reads each flop's polarity from the netlist.
+
+Power
+=====
+
+Power is the sign-off's analysis at TT on the routed netlist, with activity from the
+testbench: full load is back-to-back frames with every channel enabled and a
+covariance frame every Nth, quarter load has 128 channels enabled, and idle has no
+frames.
+
+=======  ===========  ===========  ================  =======================  ==========
+load     total        memories     standard cells    share of full load       run
+=======  ===========  ===========  ================  =======================  ==========
+full     50.60 mW     27.05 mW     23.55 mW          100%                     final-04
+quarter  28.60 mW     19.21 mW     9.39 mW           39.88% (limit 40%)       final-04
+idle     18.22 mW     16.57 mW     1.65 mW           7.00% (limit 15%)        final-04
+=======  ===========  ===========  ================  =======================  ==========
+
+The three power runs of the hand-off build gave the same figures to 0.01 mW. The limits
+apply to standard-cell power. The memories' share is what their typical-only Liberty
+states, so it is an estimate.
+
+For IR drop the specification assumes each memory at full access: 3.0 mW a 256x256,
+2.0 mW a 256x128 and 1.2 mW a 256x64, 14.8 mW for the eight.
+
+Power grid
+==========
+
+M1 and M2 follow the cell rails. M5 (0.12 um) and M6 (0.288 um) straps run over the
+whole core at 5.4 um, and the M5 straps reach the memories' M4 rails. M8 and M9 form a
+mesh of 1.6 um straps at 21.6 um, and M7 carries only via stacks. The supply pins are
+the twelve M9 straps of each net, vertical, 1.6 um wide, from y = 1.07 to 176.59 um:
+
+=====  ====================================  =======
+net    strap centres (x)                     straps
+=====  ====================================  =======
+VDD    10.22 + 21.6 k um, k = 0 to 11        12
+VSS    6.62 + 21.6 k um, k = 0 to 11         12
+=====  ====================================  =======
+
+======  ===================  =======  ==========================
+rail    static drop          limit    run
+======  ===================  =======  ==========================
+VDD     0.82% (5.8 mV)       2%       final-04, sign-off
+VSS     1.02% (7.2 mV)       2%       final-04, sign-off
+======  ===================  =======  ==========================
+
+The sign-off feeds each net ideally over the whole length of its twelve M9 straps. The
+parent must therefore connect every strap, and its own drop down to the M9 pins adds to
+the block's. Since the limit of 2% covers both levels, the parent has 0.98% left on VSS
+and 1.18% on VDD. Fed at points instead, for example from bumps above a few straps, the
+block's own drop would be higher than these figures.
+
+Estimates
+=========
+
+The kit's memories have a typical view only. The SDC derates them by 10% each way at
+every corner, and the figures that rest on them are estimates:
+
+- setup and hold on every path to or from a memory pin, at SS and FF;
+- the memories' power in the table above;
+- IR drop, which rests on the assumed memory power.
+
+Four lanes
+==========
+
+The RTL takes ``LANES`` = 2 or 4. Only ``LANES`` = 2 is laid out and taken through
+sign-off. ``LANES`` = 4 synthesises (16 memories, 212,101 cells in the run synth-01) and
+passes the 11 runs of the testbench in simulation (``make check-lanes4``), but it has no
+floorplan, layout, timing or power figures, and it is not signed off.
+
+Building the views again
+========================
+
+=====================================================  ===========================================
+command                                                what it builds
+=====================================================  ===========================================
+``make handoff``                                       every view above from ``build/flow/eco``,
+                                                       with the check and ``MANIFEST``
+``make handoff HANDOFF_FROM=build/flow/final``         the same from another stage's database
+``make views``                                         Liberty, LEF, SDC, SPEF and timing with
+                                                       their check, without the power runs
+``make handoff HANDOFF_DIR=build/other``               into another folder (its work files go
+                                                       to ``build/other_work``)
+=====================================================  ===========================================
+
+Each view is built again only when the database, its SPEF or the scripts and SDC that
+made it change. The Liberty models take about 4 minutes a corner and the timing reports
+about 3 minutes a corner and mode at 4 threads. The three power runs are sign-off runs
+of about 10 minutes each, and they need the database under ``build/flow``, since the
+sign-off reads ``build/flow/STAGE``.

@@ -1,0 +1,65 @@
+# Hand-off timing of the routed block at one corner in one mode, with the SDC as the sign-off reads it
+
+set corner $::env(SPD_CORNER)
+set mode $::env(SPD_MODE)
+if {$corner ni {SS FF} || $mode ni {func shift}} {
+  error "timing.tcl: corner '$corner' and mode '$mode' must be SS or FF and func or shift"
+}
+set ::env(SPD_CORNERS) $corner
+
+set ::clock_tree_built 1
+source $::env(SPD_SCRIPTS)/load.tcl
+read_db $::env(SPD_IN)
+set_thread_count $::env(NUM_THREADS)
+
+# The port budgets count from the mean clock arrival, so the SDC comes after the parasitics
+read_spef $::env(SPD_SPEF)
+set ::SPD_FLOW 0
+read_sdc $::env(SPD_SDC)
+
+set top $::env(SPD_TOP)
+set reports $::env(SPD_OUT)/timing
+file mkdir $reports
+if {[info exists ::env(SPD_SDC_OUT)]} {
+  write_sdc -no_timestamp $::env(SPD_SDC_OUT)
+}
+
+# Shift: OpenSTA passes no clock edge through an ICG whose SE is held at 1, which leaves
+# every gated register untimed. Hold SE at 1 on the scan flops alone, so that each takes
+# SI as in shift, and leave the ICGs' SE free.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+  set scan_enables {}
+  foreach flop [get_cells -filter "ref_name =~ SDFH*" *] {
+    foreach pin [get_pins -of_objects $flop] {
+      if {[get_property $pin lib_pin_name] eq "SE"} {
+        lappend scan_enables $pin
+      }
+    }
+  }
+  puts "shift: SE held at 1 on [llength $scan_enables] scan flops"
+  set_case_analysis 1 $scan_enables
+}
+
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+check_setup -unconstrained_endpoints
+
+# Worst paths of each group
+set name $reports/${mode}_$corner
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {fanout cap slew} -digits 1 > ${name}_setup.rpt
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -fields {fanout cap slew} -digits 1 > ${name}_hold.rpt
+
+# Worst setup and hold path of every port
+set ports ${name}_ports.rpt
+file delete $ports
+foreach port [get_ports -filter "direction == input"] {
+  if {[get_full_name $port] eq "clk"} continue
+  report_checks -from $port -path_delay max -fields {fanout cap slew} -digits 1 >> $ports
+  report_checks -from $port -path_delay min -fields {fanout cap slew} -digits 1 >> $ports
+}
+foreach port [get_ports -filter "direction == output"] {
+  report_checks -to $port -path_delay max -fields {fanout cap slew} -digits 1 >> $ports
+  report_checks -to $port -path_delay min -fields {fanout cap slew} -digits 1 >> $ports
+}
