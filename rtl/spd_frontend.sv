@@ -351,7 +351,6 @@ module spd_frontend #(
       in_packet <= 1'b0;
       packet_count <= '0;
       cov_read_pending <= 1'b0;
-      frames_started <= '0;
       cov_count <= '0;
       next_cov <= 1'b0;
       flush_active <= 1'b0;
@@ -383,14 +382,11 @@ module spd_frontend #(
       if (frame_start) begin
         in_frame <= 1'b1;
         frame_cov <= next_cov;
-        frame_number <= frames_started;
-        frames_started <= frames_started + 16'd1;
       end
       cov_count <= cov_count_next;
       next_cov <= (cov_period_next != 8'd0) && (cov_count_next == cov_period_next - 8'd1);
       if (frame_end) begin
         in_frame <= 1'b0;
-        flush_frame <= frame_number;
         cov_flush_active <= frame_cov;
         cov_flush_index <= '0;
       end
@@ -424,6 +420,31 @@ module spd_frontend #(
         cov_read_pending <= 1'b1;
       end else if (resp_load) begin
         cov_read_pending <= 1'b0;
+      end
+    end
+  end
+
+  // Frame counts change only at a frame's first and last step, so they have their own
+  // gate rather than the control clock, which runs in nearly every cycle of a frame.
+  logic frame_count_clock;
+
+  spd_clkgate u_frame_count_gate (
+    .clk       (clk),
+    .enable    (rst | frame_start | frame_end),
+    .scan_en   (scan_en),
+    .gated_clk (frame_count_clock)
+  );
+
+  always_ff @(posedge frame_count_clock) begin
+    if (rst) begin
+      frames_started <= '0;
+    end else begin
+      if (frame_start) begin
+        frame_number <= frames_started;
+        frames_started <= frames_started + 16'd1;
+      end
+      if (frame_end) begin
+        flush_frame <= frame_number;
       end
     end
   end
@@ -476,6 +497,11 @@ module spd_frontend #(
 
   // CH_EN and history-valid bits, by 32-bit word
   logic [511:0] history_set;
+  logic [31:0]  register_data;
+
+  // The write data reads zero outside a register write. Taken from head_data directly, the
+  // D pins of the 512 CH_EN flops and the rising terms would follow every sample beat.
+  assign register_data = commit_register ? head_data : '0;
 
   for (genvar w = 0; w < 16; w++) begin : gen_words
     logic        word_write;
@@ -486,7 +512,7 @@ module spd_frontend #(
     logic        history_clock;
 
     assign word_write = commit_register & (commit_operand[7:0] == 8'(w));
-    assign rising = head_data & ~enable_word;
+    assign rising = register_data & ~enable_word;
 
     spd_clkgate u_enable_gate (
       .clk       (clk),
@@ -499,7 +525,7 @@ module spd_frontend #(
       if (rst) begin
         enable_word <= '0;
       end else begin
-        enable_word <= head_data;
+        enable_word <= register_data;
       end
     end
 

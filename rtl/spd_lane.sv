@@ -505,6 +505,9 @@ module spd_lane #(
   // Write-back queue: one entry a token until its lockout response
   logic [2:0] queue_write;
   logic [2:0] queue_read;
+  logic [2:0] queue_select;
+  logic [2:0] read_next;
+  logic       next_enabled;
   logic [3:0] queue_count;
   logic       queue_push;
   logic       queue_clock;
@@ -522,15 +525,31 @@ module spd_lane #(
   // channel, since a disabled channel's entry is never written back.
   logic [QUEUE_DEPTH-1:0] entry_enable;
 
+  // Field select of the head: it follows the read pointer onto enabled entries only and
+  // holds on a disabled channel's entry, whose fields are never used. A read mux driven by
+  // queue_read itself switches on every token at any CH_EN.
+  always_comb begin
+    read_next = queue_read + 3'(lock_valid);
+    if (queue_push && queue_write == read_next) begin
+      next_enabled = token_enable;
+    end else begin
+      next_enabled = entry_enable[read_next];
+    end
+  end
+
   always_ff @(posedge queue_clock) begin
     if (rst) begin
       queue_write <= '0;
       queue_read <= '0;
       queue_count <= '0;
+      queue_select <= '0;
     end else begin
       queue_write <= queue_write + 3'(queue_push);
-      queue_read <= queue_read + 3'(lock_valid);
+      queue_read <= read_next;
       queue_count <= queue_count + 4'(queue_push) - 4'(lock_valid);
+      if (next_enabled) begin
+        queue_select <= read_next;
+      end
     end
     if (queue_push) begin
       entry_enable[queue_write] <= token_enable;
@@ -581,9 +600,9 @@ module spd_lane #(
 
   always_comb begin
     head_enable = entry_enable[queue_read];
-    head_row = entry_row[queue_read];
-    head_bank = entry_bank[queue_read];
-    head_data = entry_data[queue_read];
+    head_row = entry_row[queue_select];
+    head_bank = entry_bank[queue_select];
+    head_data = entry_data[queue_select];
     if (lock_hit) begin
       lock_next = lane_lockout;
     end else if (head_data[63:60] == 4'd0) begin
