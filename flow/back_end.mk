@@ -36,7 +36,7 @@ $(FLOW)/$(1)/$(TOP).odb: $(FLOW)/$(1)/inputs.sha
 	$$(call run,$(1),env SPD_IN=$(3) SPD_OUT=$(FLOW)/$(1) SPD_CORNERS="$(5)" $(OPENROAD) $(SCRIPTS)/$(2).tcl)
 endef
 
-$(eval $(call back_stage,cts,cts,$(PLACED),$(SDC) $(TRUNK),SS))
+$(eval $(call back_stage,cts,cts,$(PLACED),$(SDC) $(TRUNK) $(SCRIPTS)/restitch.tcl,SS))
 $(eval $(call back_stage,cts_repair,cts_repair,$(CTS),$(SDC) $(TRUNK),$(BACK_CORNERS)))
 $(eval $(call back_stage,grt,grt,$(CTS_REPAIR),$(SDC) $(TRUNK),$(BACK_CORNERS)))
 $(eval $(call back_stage,drt,drt,$(GRT),$(TRUNK),SS))

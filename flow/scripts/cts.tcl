@@ -435,6 +435,10 @@ foreach iterm $memory_pins {
 }
 
 detailed_placement
+
+# Scan chains by leaf cluster
+source $::env(SPD_SCRIPTS)/restitch.tcl
+
 estimate_parasitics -placement
 sta::worst_slack_cmd max
 foreach iterm [concat $ungated $memory_pins] {

@@ -2,7 +2,8 @@
 # The die is cut into one vertical strip a chain, with equal flop counts. Each chain
 # enters at scan_in on the south edge, runs north through the strip's west half and
 # back south through its east half to scan_out. SDFH has only QN, so every stage
-# inverts; the chains' flush test allows for that.
+# inverts; the chains' flush test allows for that. The clock tree stage stitches
+# the chains again by leaf cluster (restitch.tcl).
 set block [ord::get_db_block]
 
 proc centre_of {inst} {
