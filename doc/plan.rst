@@ -198,4 +198,7 @@ the enable of every ICG whose registers carry a reset. ``s_axis_tready`` and
 
 Every flop except the ICGs' latches becomes an SDFH scan flop. Eight chains are stitched
 by placement, with ``scan_in[i]`` and ``scan_out[i]`` on the south edge above the chain's
-strip of the die. SDFH has only QN, so the chains invert. Shift runs at 100 MHz.
+strip of the die. Once the clock tree is built, the chains are stitched again by leaf
+cluster, so that consecutive flops share a leaf buffer where they can and common-path
+pessimism removal covers their shift links (runs/hold-01.rst). SDFH has only QN, so the
+chains invert. Shift runs at 100 MHz.

@@ -11,3 +11,4 @@ final-01,final,-45.8,-1177,4.7,0,188,,124912,flow of 2c97b16; extracted; SIGNOFF
 final-02,final,-17.5,-79,-17.0,0,0,27159,125831,RTL 33506a6 flow 3c592fe; extracted; SIGNOFF FAIL on slack and clocks; 26 checks pass
 final-03,final,-10.7,-66.6,-1.1,0,0,27314,125891,RTL 33506a6 flow d283fdd; extracted; SIGNOFF FAIL on electrical (43 pins over slew at SS); slack and clocks open; 25 checks pass
 final-04,eco,5.3,0.0,9.9,0,0,27289,125822,RTL 33506a6 flow 63d3ca1 ECO 12f43a7; extracted; SIGNOFF OPEN on electrical (27 pins over slew at FF); 27 checks pass
+hold-01,cts_repair,0.0,0.0,12.3,,,26725,125070,final-04 placement; chains restitched by leaf cluster after the tree; 1654 hold buffers (6251 before); placement parasitics

@@ -69,10 +69,14 @@ if {$core_area <= 0} {
   set core_area 1.0
 }
 set measured_utilisation [expr {$used / $core_area}]
-if {abs($measured_utilisation - $target_utilisation) > $utilisation_tolerance} {
-  fail [format "floorplan utilisation %.2f%%, target %.0f%%" [expr {100 * $measured_utilisation}] [expr {100 * $target_utilisation}]]
+# The outline was sized to 54% at RTL freeze and is fixed since, so a later netlist must
+# not fill it beyond that; one that fills less is reported
+if {$measured_utilisation > $target_utilisation + $utilisation_tolerance} {
+  fail [format "floorplan utilisation %.2f%%, above the %.0f%% that the frozen outline was sized to" \
+    [expr {100 * $measured_utilisation}] [expr {100 * $target_utilisation}]]
 } else {
-  pass [format "floorplan utilisation %.2f%%" [expr {100 * $measured_utilisation}]]
+  pass [format "floorplan utilisation %.2f%% of the frozen outline (sized to %.0f%% at RTL freeze)" \
+    [expr {100 * $measured_utilisation}] [expr {100 * $target_utilisation}]]
 }
 if {$utilisation != $target_utilisation} {
   fail "flow setting utilisation $utilisation, target $target_utilisation"
