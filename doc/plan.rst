@@ -173,21 +173,22 @@ hold (``cts_repair``, global route)   15 ps     extraction took 10 ps from globa
 slew and capacitance (global route)   10%       extraction read up to 8% above global route
                                                 (final-03: 346.7 ps on pins that global route
                                                 had put under 320 ps)
-fanout (repair_design)                32 loads  derived below
+fanout (repair_design)                none      see below
 ====================================  ========  ==============================================
 
-Neither Liberty nor the SDC limits fanout, so repair_design left large nets alone as
-long as a big enough buffer met slew at global route. In final-04 a 102-load net
-(BUFx8, 78.5 fF, 139.8 ps) carried the worst setup path, where it cost 81.3 ps in the
-buffer and 131.9 ps in the NOR2 after it, and a 60-load net (BUFx10) grew by a fifth
-when the ECO stage routed it again and gave the one slew miss. The 102-load net puts
-0.77 fF on each load, pin and wire, and a longer net about 0.96 fF, so a net of 32 loads
-carries 25 to 31 fF. The 60-load net's edge was 282 ps before the reroute and 339 ps
-after it. Half the loads on the same buffer give roughly half the edge, so a growth of a
-fifth after routing again stays far below 320 ps. A tighter bound costs buffers that
-switch with their nets at every load: on the same global placement, repair_design added
-808 buffers on 492 nets at 32 loads and 1,542 buffers on 809 nets at 24, for 0.4 ps of
-setup between them (-1.5 and -1.1 ps after placement repair, ideal clock).
+Neither Liberty nor the SDC limits fanout, so repair_design leaves large nets alone as
+long as a big enough buffer meets slew. In final-04 a 102-load net (BUFx8, 78.5 fF,
+139.8 ps) carried the worst setup path, and a 60-load net (BUFx10) grew by a fifth when
+the ECO stage routed it again and gave the one slew miss. Both are now met at their
+cause. The 102-load net was a select decoded in the front end, which the lanes now
+register themselves, and the ECO stage keeps the routes of the nets it does not touch
+(runs/eco-03.rst).
+
+A bound of 32 loads was tried in final-05a and withdrawn. repair_design split the lanes'
+operand nets (the threshold scale into its multiplier, for example) into trees of BUFx2
+and BUFx3 with slew buffers behind them, five buffer levels where final-04 had two.
+Global route read -547.9 ps before repair and -46.5 ps after it, against -58.1 and 0 ps
+in final-04.
 
 Reset and scan
 ==============

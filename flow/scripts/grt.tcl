@@ -65,8 +65,6 @@ report_tns -digits 1
 # Extraction read slews up to 8% above global route's (final-03: 346.7 ps on pins that
 # global route put under the 320 ps limit), so slew and capacitance keep a 10% margin.
 set slew_margin 10
-set max_fanout 32
-set_max_fanout $max_fanout [current_design]
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 global_route -start_incremental
 detailed_placement

@@ -15,10 +15,8 @@ foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
   repair_tie_fanout -separation $tie_separation $library/$cell/$port
 }
 
-# Fanout bound of the flow alone (the SDC sets none). final-04 left a 102-load net on
-# its worst setup path and a 60-load net over the slew limit after routing.
-set max_fanout 32
-set_max_fanout $max_fanout [current_design]
+# No fanout bound: at 32 loads repair_design built trees of weak buffers on the lanes'
+# operand nets, and global route read -547.9 ps before repair (final-05a)
 estimate_parasitics -placement
 repair_design
 detailed_placement
