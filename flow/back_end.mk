@@ -42,8 +42,8 @@ $(eval $(call back_stage,grt,grt,$(CTS_REPAIR),$(SDC) $(TRUNK),$(BACK_CORNERS)))
 $(eval $(call back_stage,drt,drt,$(GRT),$(TRUNK),SS))
 $(eval $(call back_stage,final,finish,$(DRT),$(SDC) $(VIEWS),$(BACK_CORNERS)))
 
-# ECO on the final database, with its own extraction
-$(eval $(call back_stage,eco,eco,$(FINAL),$(SDC) $(TRUNK) $(VIEWS),$(BACK_CORNERS)))
+# ECO on the final database, timed with the final stage's extraction
+$(eval $(call back_stage,eco,eco,$(FINAL),$(SDC) $(TRUNK) $(VIEWS) $(FLOW)/final/$(TOP).spef,$(BACK_CORNERS)))
 
 # GDS: the DEF with the kit's cell layouts, streamed by klayout with the platform's layer map
 $(FINAL_GDS): $(FINAL) $(STREAM)

@@ -1,4 +1,4 @@
-# ECO on the final database: extracted parasitics, clock, setup and hold repair, every net routed again, fill
+# ECO on the final database: clock, setup and hold repair, touched nets routed again, fill
 set ::clock_tree_built 1
 source $::env(SPD_SCRIPTS)/load.tcl
 load_checkpoint $::env(SPD_IN)
@@ -6,10 +6,11 @@ set_thread_count $::env(NUM_THREADS)
 source $::env(SPD_SCRIPTS)/trunk.tcl
 set reports $::env(SPD_OUT)
 set block [ord::get_db_block]
-# Every net is routed again below, which moved slack by up to 7 ps either way; the hold
-# margin also covers the 4 to 6 ps by which flat timing at the top reads worse.
+# Nets routed again have no parasitics until the final extraction. The hold margin also
+# covers the 4 to 6 ps by which flat timing at the top reads worse.
 set setup_margin 10
 set hold_margin 10
+set start_time [clock seconds]
 proc centre_um {inst} {
   set box [$inst getBBox]
   return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
@@ -20,22 +21,60 @@ foreach vt {L SL R} {
   lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }
 
-# Parasitics extracted as the sign-off does it (final_views.tcl; final-01 read the same
-# -45.8 ps at SS as the sign-off run). Nets that the repair adds have no parasitics
-# until the stage's final extraction.
-foreach {via ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
-  [[ord::get_db_tech] findLayer $via] setResistance $ohms
+# Timing starts from the final stage's own SPEF. Do not extract here: extract_parasitics
+# rewrites every wire in the session (126,836 of 126,868 nets on final-04, the router's
+# patches dropped), and the router then took each kept net as broken (eco-01).
+set spef [file rootname $::env(SPD_IN)].spef
+if {![file exists $spef]} {
+  error "eco: no SPEF beside $::env(SPD_IN)"
 }
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-set spef $reports/eco_start.spef
-write_spef $spef
 foreach corner {SS FF} {
   read_spef -corner $corner $spef
 }
 puts "before the ECO:"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+
+# Snapshot of wires, pins and cells, to find what the ECO touched and what the router changed
+proc wire_signature {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return ""
+  }
+  set codes {}
+  set length [$wire length]
+  for {set i 0} {$i < $length} {incr i} {
+    lappend codes [$wire getOpcode $i] [$wire getData $i]
+  }
+  return [zlib crc32 $codes]
+}
+
+proc pin_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+# The Vt flavours of a cell share its footprint and pins
+proc footprint {master} {
+  regsub {_ASAP7_75t_(L|SL|R)$} $master {} base
+  return $base
+}
+
+set wires_before [dict create]
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  dict set wires_before [$net getName] [wire_signature $net]
+  dict set pins_before [$net getName] [pin_signature $net]
+}
 
 remove_fillers
 set before [dict create]
@@ -216,12 +255,11 @@ foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
   set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
   repair_tie_fanout $library/$cell/$port
 }
-# Setup repair only swaps Vt, so that no cell moves and every net keeps its route and its
-# extracted parasitics. A net that a repair makes or merges has none until the stage's
-# final extraction (final-03: repair_design's ten buffers came out at 505 ps of slew and
-# -21 ps of setup), and a net whose loads are resized is routed again by global route
-# (final-04: a 48-load net grew from 73 to 98 fF, -27.7 ps and 357 ps edges). Slew and
-# capacitance keep their margin at global route.
+# Setup repair only swaps Vt, so that no cell moves or grows. A net that a repair makes or
+# merges has no parasitics until the stage's final extraction (final-03: repair_design's ten
+# buffers came out at 505 ps of slew and -21 ps of setup), and a net whose loads are resized
+# takes a new route (final-04: a 48-load net grew from 73 to 98 fF, -27.7 ps and 357 ps
+# edges). Slew and capacitance keep their margin at global route.
 repair_timing -setup -repair_tns 100 -setup_margin $setup_margin -sequence vt_swap
 repair_timing -hold -hold_margin $hold_margin
 
@@ -229,8 +267,11 @@ repair_timing -hold -hold_margin $hold_margin
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] \
-      && [$inst getPlacementStatus] eq "PLACED"} {
+  if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  lassign [dict get $before $name] master location
+  if {[footprint $master] eq [footprint [[$inst getMaster] getName]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -240,8 +281,22 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# Nets of new, resized or moved cells lose their wires and are routed again
+# Touched nets lose their wires: new nets, nets whose pins changed, and nets of new, moved
+# or resized cells. A Vt swap counts: repair_timing has already removed the wires of every
+# net on a cell that it resized. Trunk nets go too. The router reads a kept wire at its
+# layer's default width, so it took a kept trunk wire (five times that on M5) for a fifth
+# of its width and laid a new wire 12 nm beside it.
 set touched [dict create]
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net isSpecial]} {
+    continue
+  }
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [pin_signature $net] \
+      || [$net getNonDefaultRule] ne "NULL"} {
+    dict set touched $name $net
+  }
+}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
@@ -261,27 +316,76 @@ dict for {name net} $touched {
   }
 }
 puts "ECO: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $touched] nets to route again"
-global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_eco.rpt
 
-# The router takes every net that has guides as unrouted and lays new wires over the old
-# ones (eco-01: 3.6 million markers after the first pass). Every signal and clock wire
-# goes, and all nets are routed again on the global route's guides.
-set cleared 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
+# The router keeps every net that still has its wires and routes the rest on their guides.
+# It can stop with DRT-1231 on a pin of an untouched net that has no access point left
+# beside a new cell: that net loses its wires too, and the route starts again.
+proc access_failures {log} {
+  global block
+  set nets {}
+  set file [open $log]
+  foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} [read $file]] {
+    if {[regexp {^(.+)/([^/]+)$} $pin line inst_name mterm] && [set inst [$block findInst $inst_name]] ne "NULL"} {
+      set net [[$inst findITerm $mterm] getNet]
+    } else {
+      set net [[$block findBTerm $pin] getNet]
+    }
+    if {$net ne "NULL"} {
+      lappend nets $net
+    }
   }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr cleared
-  }
+  close $file
+  return [lsort -unique $nets]
 }
-puts "wires cleared for detailed routing: $cleared nets"
-detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 5 -verbose 1
+
+set attempt 1
+while {[catch {tee -file $reports/detailed_route_$attempt.log \
+    [list detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 5 -verbose 1]} message]} {
+  set blocked [access_failures $reports/detailed_route_$attempt.log]
+  if {$attempt >= 3 || [llength $blocked] == 0} {
+    error $message
+  }
+  foreach net $blocked {
+    puts "DRT-1231 on [$net getName]: its wires go"
+    dict set touched [$net getName] $net
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  incr attempt
+}
 check_antennas -report_file $reports/antenna.rpt
 
 filler_placement $fillers
 check_placement -verbose
+
+# Nets whose wires the ECO changed, against the final database
+set changed {}
+set signal_nets 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net isSpecial]} {
+    continue
+  }
+  incr signal_nets
+  if {![dict exists $wires_before $name] || [dict get $wires_before $name] ne [wire_signature $net]} {
+    lappend changed $name
+  }
+}
+set untouched_changed {}
+foreach name $changed {
+  if {![dict exists $touched $name]} {
+    lappend untouched_changed $name
+  }
+}
+puts "wires changed: [llength $changed] of $signal_nets nets, [llength $untouched_changed] of them untouched by the ECO"
+if {[llength $changed] <= 60} {
+  puts "nets with new wires: [lsort $changed]"
+} elseif {[llength $untouched_changed] <= 200} {
+  puts "untouched nets with new wires: [lsort $untouched_changed]"
+}
+puts "ECO routed in [expr {[clock seconds] - $start_time}] s"
 
 source $::env(SPD_SCRIPTS)/final_views.tcl

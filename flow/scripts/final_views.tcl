@@ -2,6 +2,19 @@
 set final $::env(SPD_OUT)/$::env(SPD_TOP)
 global_connect
 
+# Every signal net needs its wires before the views are written. repair_timing removes the
+# wires of each net on a cell that it resizes, a Vt swap too, and only the detailed router
+# lays them back (a Vt-swap stage without one left 4 nets open in its GDS).
+set unrouted {}
+foreach net [[ord::get_db_block] getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend unrouted [$net getName]
+  }
+}
+if {[llength $unrouted] > 0} {
+  error "final views: [llength $unrouted] nets without wires: [lrange $unrouted 0 9]"
+}
+
 # The router's patches go with extraction, so the database and DEF come first
 write_db $final.odb
 write_def $final.def

@@ -22,7 +22,8 @@ python3 "$FLOW_HOME/util/generate_klayout_tech.py" \
 
 # The memories ship no layout and stay empty cells
 cells="$platform/gds/asap7sc7p5t_28_L_220121a.gds $platform/gds/asap7sc7p5t_28_SL_220121a.gds $platform/gds/asap7sc7p5t_28_R_220121a.gds"
-GDS_ALLOW_EMPTY='fakeram.*' klayout -zz \
+messages=$folder/$top.stream_messages.txt
+if ! GDS_ALLOW_EMPTY='fakeram.*' klayout -zz \
   -rd design_name="$top" \
   -rd in_def="$folder/$top.def" \
   -rd in_files="$cells" \
@@ -30,4 +31,19 @@ GDS_ALLOW_EMPTY='fakeram.*' klayout -zz \
   -rd seal_file= \
   -rd out_file="$folder/$top.gds" \
   -rd tech_file="$lyt" \
-  -r "$FLOW_HOME/util/def2stream.py"
+  -r "$FLOW_HOME/util/def2stream.py" > "$messages" 2>&1; then
+  cat "$messages"
+  exit 1
+fi
+cat "$messages"
+
+# KLayout's DEF reader joins a very short end segment of a path (a 3 nm stub) into its
+# neighbour, and the stub is lost from the GDS. The router writes such stubs as paths of
+# their own, which stream whole, but wires re-encoded by an extraction in the writing
+# session end longer paths with them (5 wires lost on final-04's Vt-swap stage).
+if grep -q "Joining path" "$messages"; then
+  grep "Joining path" "$messages" | head -n 5
+  rm -f "$folder/$top.gds"
+  echo "stream: the DEF has paths that KLayout shortens, $folder/$top.gds removed" >&2
+  exit 1
+fi
