@@ -9,14 +9,12 @@ test ports on the south edge. Signals are routed on M1 to M7 inside the block, a
 supplies come in on M9. These notes give what the chip integrator needs to place,
 clock, time and power the block, and how each view is built again.
 
-The block is not signed off. Its sign-off ends in SIGNOFF OPEN with one open item: 27
-pins of one 60-load net in lane 1 read up to 338.7 ps of slew at FF against the 320 ps
-limit (314.3 ps at SS). Setup, hold, clocks, DRC, LVS and IR drop pass.
-
-The figures below come from the run final-04 on its ECO database (the hand-off
-database, ``build/flow/eco``). Each table names the run that made its figures: the
-sign-off of that database, the project's own checks on it, or the hand-off build
-(``make handoff``) from it. A later run will replace them here.
+The figures below come from eco-03: the ECO stage of commit 2db8e1f on the final
+database of the run final-04 (RTL of commit 33506a6), in ``build/flow/h_eco_ndr``. Its
+whole sign-off ends in SIGNOFF PASS. The RTL has changed since (see the README), and the
+changed RTL has no routed database yet, so these notes describe the eco-03 block. Each
+table names the run that made its figures: the sign-off of that database, the project's
+own checks on it, or the hand-off build (``make views``) from it.
 
 Views
 =====
@@ -104,8 +102,8 @@ with the late derate of 5% and the SDC's driver (BUFx4) on the pin, by
 ======  =========  =========  ==========  =========  ==================================
 corner  mean       minimum    maximum     limit      run
 ======  =========  =========  ==========  =========  ==================================
-SS      281.2 ps   242.3 ps   340.7 ps    350 ps     final-04, project check
-FF      179.4 ps   151.9 ps   225.3 ps    none       final-04, project check
+SS      281.0 ps   241.5 ps   348.4 ps    350 ps     eco-03, project check
+FF      179.2 ps   151.3 ps   231.5 ps    none       eco-03, project check
 ======  =========  =========  ==========  =========  ==================================
 
 The minimum is the clock pin of lane 0's covariance memory, and the maximum one of lane
@@ -115,8 +113,8 @@ neighbours balance to.
 ============================================  ========  =======  ==================
 figure                                        value     limit    run
 ============================================  ========  =======  ==================
-skew of the port registers at SS              22.3 ps   45.5 ps  final-04, sign-off
-worst clock pin slew at TT                    41.9 ps   60 ps    final-04, sign-off
+skew of the port registers at SS              22.3 ps   45.5 ps  eco-03, sign-off
+worst clock pin slew at TT                    44.9 ps   60 ps    eco-03, sign-off
 ============================================  ========  =======  ==================
 
 The timing models carry the tree as ``min_clock_tree_path`` and ``max_clock_tree_path``
@@ -126,8 +124,8 @@ derates:
 ======  ======================  ======================  ==============================
 corner  min_clock_tree_path     max_clock_tree_path     run
 ======  ======================  ======================  ==============================
-SS      197.0 ps                299.2 ps                hand-off of final-04
-FF      130.0 ps                205.5 ps                hand-off of final-04
+SS      196.3 ps                306.6 ps                hand-off of eco-03
+FF      129.7 ps                211.4 ps                hand-off of eco-03
 ======  ======================  ======================  ==============================
 
 These are smaller than the table above by the driver's delay (about 26 ps at SS) and the
@@ -162,16 +160,16 @@ derates, against the sign-off of the same database:
 =====  ======  ============  ==========  ==================  =================
 mode   corner  setup         hold        sign-off setup      sign-off hold
 =====  ======  ============  ==========  ==================  =================
-func   SS      +5.3 ps       +22.7 ps    +5.3 ps             +22.7 ps
-func   FF      +203.3 ps     +9.9 ps     +203.3 ps           +9.9 ps
-shift  SS      +5,471.3 ps   +22.7 ps    +6,556.6 ps         +22.7 ps
-shift  FF      +6,000.6 ps   +4.6 ps     +6,724.3 ps         +9.9 ps
+func   SS      +7.2 ps       +23.5 ps    +7.2 ps             +23.5 ps
+func   FF      +205.1 ps     +6.7 ps     +205.1 ps           +6.7 ps
+shift  SS      +5,474.3 ps   +23.5 ps    +6,560.0 ps         +23.5 ps
+shift  FF      +6,001.6 ps   +6.7 ps     +6,726.1 ps         +6.7 ps
 =====  ======  ============  ==========  ==================  =================
 
-The hand-off figures are from the hand-off of final-04 and the sign-off figures from
-its sign-off. The functional figures agree. In shift the hand-off reports add the
+The hand-off figures are from the hand-off views of eco-03 and the sign-off figures
+from its sign-off. The functional figures agree. In shift the hand-off reports add the
 paths that the sign-off's figures do not show: ``scan_en`` to the ICGs (the setup
-figures) and ``scan_in[3]`` to the first flop of its chain (the hold figure at FF).
+figures).
 
 Timing models
 =============
@@ -192,11 +190,11 @@ output loads and the derates. The models therefore:
 ``scripts/check_views.py`` holds every arc of each model to the block's own timing at
 that corner under the same conditions, computed in the same session from the database
 and its parasitics: each output's arrival at its SDC load, and for each input the worst
-of arrival, capture latency and setup or hold time over its endpoints. The hand-off of
-final-04 agreed within 0.05 ps, against a tolerance of 1 ps.
+of arrival, capture latency and setup or hold time over its endpoints. The views of
+eco-03 agree within 0.05 ps, against a tolerance of 1 ps.
 
 The arcs count from the edge at the ``clk`` pin, so they include the block's insertion
-delay. An input must hold for up to 141 ps at SS (114 ps at FF) after the edge reaches
+delay. An input must hold for up to 140 ps at SS (111 ps at FF) after the edge reaches
 the pin, which a neighbour whose registers are clocked with this block's, one insertion
 delay after the pin, meets by construction.
 
@@ -241,12 +239,13 @@ odd number:
 =======================  =======  ==========================  ==========================
 chains                   flops    scan_out against scan_in    run
 =======================  =======  ==========================  ==========================
-0, 1, 3, 4, 6            1,360    same polarity               final-04, project check
-2, 5, 7                  1,361    inverted                    final-04, project check
+0, 1, 3, 4, 6            1,360    same polarity               eco-03, project check
+2, 5, 7                  1,361    inverted                    eco-03, project check
 =======================  =======  ==========================  ==========================
 
-``make check-scan`` flushed 256 bits through every chain of final-04's ECO netlist,
-which is the hand-off netlist, at 100 MHz with no mismatch. The ATPG tool reads each flop's polarity from the netlist.
+``make check-scan`` flushed 256 bits through every chain of eco-03's netlist, which is
+the hand-off netlist, at 100 MHz with no mismatch. From the next layout on, the chains
+are stitched again by leaf cluster after the clock tree, so their lengths will change. The ATPG tool reads each flop's polarity from the netlist.
 
 Power
 =====
@@ -259,12 +258,12 @@ frames.
 =======  ===========  ===========  ================  =======================  ==========
 load     total        memories     standard cells    share of full load       run
 =======  ===========  ===========  ================  =======================  ==========
-full     50.60 mW     27.05 mW     23.55 mW          100%                     final-04
-quarter  28.60 mW     19.21 mW     9.39 mW           39.88% (limit 40%)       final-04
-idle     18.22 mW     16.57 mW     1.65 mW           7.00% (limit 15%)        final-04
+full     50.61 mW     27.05 mW     23.56 mW          100%                     eco-03
+quarter  28.60 mW     19.21 mW     9.39 mW           39.88% (limit 40%)       eco-03
+idle     18.22 mW     16.57 mW     1.65 mW           7.00% (limit 15%)        eco-03
 =======  ===========  ===========  ================  =======================  ==========
 
-The three power runs of the hand-off build gave the same figures to 0.01 mW. The limits
+The limits
 apply to standard-cell power. The memories' share is what their typical-only Liberty
 states, so it is an estimate.
 
@@ -289,14 +288,14 @@ VSS    6.62 + 21.6 k um, k = 0 to 11         12
 ======  ===================  =======  ==========================
 rail    static drop          limit    run
 ======  ===================  =======  ==========================
-VDD     0.82% (5.8 mV)       2%       final-04, sign-off
-VSS     1.02% (7.2 mV)       2%       final-04, sign-off
+VDD     0.83% (5.8 mV)       2%       eco-03, sign-off
+VSS     1.03% (7.2 mV)       2%       eco-03, sign-off
 ======  ===================  =======  ==========================
 
 The sign-off feeds each net ideally over the whole length of its twelve M9 straps. The
 parent must therefore connect every strap, and its own drop down to the M9 pins adds to
-the block's. Since the limit of 2% covers both levels, the parent has 0.98% left on VSS
-and 1.18% on VDD. Fed at points instead, for example from bumps above a few straps, the
+the block's. Since the limit of 2% covers both levels, the parent has 0.97% left on VSS
+and 1.17% on VDD. Fed at points instead, for example from bumps above a few straps, the
 block's own drop would be higher than these figures.
 
 Estimates

@@ -150,6 +150,42 @@ where the full route took it to 340.7 ps, so 1.6 ps are left against the 350 ps 
 new 60 um net (``clknet_clone_0``) reached the cluster buffer with a 90.5 ps edge in the
 kept-trunk run. Routing the trunk nets again also took hold at FF from +9.3 to +6.7 ps.
 
+Whole sign-off
+==============
+
+The whole sign-off of the eco-03 database ran from a tree of commit 2db8e1f whose
+``rtl/`` was that of 33506a6, the RTL that final-04 was built from, with
+``build/flow/h_eco_ndr`` as the stage::
+
+    signoff run signoff/spd_engine.toml -j 8 -D stage=h_eco_ndr --record --out build/signoff_final04_eco03
+    signoff run signoff/spd_engine.toml --only power -j 2 -D stage=h_eco_ndr -D workload=test=quarter --out build/power_eco03_quarter
+    signoff run signoff/spd_engine.toml --only power -j 2 -D stage=h_eco_ndr -D workload=test=idle --out build/power_eco03_idle
+
+It ends in ``SIGNOFF PASS spd_engine: 27 passed; not applicable: lock, frozen, antenna,
+rebuilt, levels, faults, record``. The lock was not compared in that run because the tree
+lay outside the project's folder; ``signoff lock`` passes in the project itself. The
+figures are recorded in ``runs/signoff.csv``.
+
+====================================  ============================  =====================
+figure                                eco-03                        final-04 (full ECO)
+====================================  ============================  =====================
+verdict                               SIGNOFF PASS, 27 checks       SIGNOFF OPEN
+setup, func, SS                       +7.2 ps                       +5.3 ps
+hold, func, FF                        +6.7 ps                       +9.9 ps
+worst slew, FF                        311.9 ps, 0 pins over         338.7 ps, 27 over
+port skew, SS                         22.3 ps                       22.3 ps
+clock pin slew, TT                    44.9 ps                       41.9 ps
+IR drop, VDD / VSS                    0.83% / 1.03%                 0.82% / 1.02%
+standard-cell power, full             23.56 mW                      23.55 mW
+quarter / full, idle / full           39.88%, 7.00%                 39.88%, 7.00%
+====================================  ============================  =====================
+
+The project's checks on the same database pass: insertion delay at SS mean 281.0 ps and
+maximum 348.4 ps (at FF 179.2 and 231.5 ps), ICG share 99.92%, SLVT 14.11%, utilisation
+58.77% at the end, scan flush of the eight chains with no mismatch, and the power ratios
+above. Excerpts: ``runs/eco-03-paths.txt``, ``runs/eco-03-clock.txt``,
+``runs/eco-03-route.txt``, ``runs/eco-03-power.txt`` and ``runs/eco-03.png``.
+
 Commands
 ========
 
@@ -170,8 +206,7 @@ databases ran with ``-D stage`` on folders that link to them.
 Not checked
 ===========
 
-Only the sign-off groups slack, electrical, routing and LVS ran on the new database, and
-insertion delay at SS. DRC, clocks, power and IR drop, equivalence, gate simulation, the
-scan flush and the views were not run again. Quarter-load power (39.88% of full against
-40% on final-04) is the nearest of those to its limit. The stage ran outside make, which
-does not yet list the final SPEF among its inputs.
+The eco-03 database was made by running the stage by hand outside make, from final-04's
+final database, so no ``make eco`` has been run with this stage; make now lists the final
+SPEF among the stage's inputs. The DRT-1231 retry never triggered, so that path is
+untested. The split of large nets is left out of the stage, since slew passes without it.

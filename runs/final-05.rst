@@ -49,13 +49,28 @@ BUFx3 and two slew buffers) where final-04 had two, so the bound was withdrawn (
 Diagnosis
 =========
 
-Not found in this run. The clock tree differs from final-04's: 17 buffers above the
-gates against 21, and 25 nets on the trunk rule against 30, so the hold miss of 131 ps
-at lane 0's ``history`` and part of the setup loss may come from clock nets that global
-route no longer routes on the trunk rule. The long data nets before repair point at the
-placement of the lanes' shift decode instead. The next step is a global route of
-final-05's ``cts_repair`` database with the worst setup and hold paths reported before
-and after repair, and the clock arrivals of their two ends compared with final-04's.
+A global route of final-05's ``cts_repair`` database, reported before repair with the
+clock paths expanded, points at the clock tree under global-route parasitics:
+
+- ``gen_lane[1].u_lane.sum[1]`` hangs directly on a tree buffer of lane 1's stage-2
+  gate, not on a leaf buffer, and its clock pin reads 271.7 ps of slew and 90.4 ps of
+  wire delay at FF::
+
+       11   38.7   11.2   27.5  197.9 ^ clkbuf_3_7__f_gen_lane[1].u_lane.stage_2_clock/Y (BUFx24_ASAP7_75t_L)
+                 271.7   90.4  288.3 ^ gen_lane[1].u_lane.sum[1]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+
+- one H-tree branch (``clkbuf_4_4_0_clk``, 44.5 fF) takes 89.0 ps at FF where its
+  neighbour ``clkbuf_4_7_0_clk`` takes 36.0 ps, so lane 0's window registers are
+  clocked about 105 ps after the front end's tail store that feeds them.
+
+The tree has 17 buffers above the gates against 21 in final-04, and global route puts 25
+nets on the trunk rule against 30, so branches that the tree builder balanced with the
+M5 wire estimate may be routed narrow; this is not yet confirmed. The long, unbuffered
+data nets before setup repair (two of about 40 fF in lane 1's shift decode, each with
+about 250 ps of wire delay) are a second finding. Neither was seen with placement
+parasitics, where ``cts_repair`` read -1.0 ps of setup and +13.8 ps of hold. The next run should hold every
+tree net above the leaf buffers to the trunk rule, check that no sink hangs on a
+non-leaf buffer, and judge the tree at global route before detailed routing.
 
 Not checked
 ===========

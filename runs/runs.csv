@@ -12,3 +12,6 @@ final-02,final,-17.5,-79,-17.0,0,0,27159,125831,RTL 33506a6 flow 3c592fe; extrac
 final-03,final,-10.7,-66.6,-1.1,0,0,27314,125891,RTL 33506a6 flow d283fdd; extracted; SIGNOFF FAIL on electrical (43 pins over slew at SS); slack and clocks open; 25 checks pass
 final-04,eco,5.3,0.0,9.9,0,0,27289,125822,RTL 33506a6 flow 63d3ca1 ECO 12f43a7; extracted; SIGNOFF OPEN on electrical (27 pins over slew at FF); 27 checks pass
 hold-01,cts_repair,0.0,0.0,12.3,,,26725,125070,final-04 placement; chains restitched by leaf cluster after the tree; 1654 hold buffers (6251 before); placement parasitics
+final-05a,grt,-46.5,-2359.2,,0,,,115662,RTL 73f7cfc flow 7e54345 (fanout bound 32); clean clone; stopped in global route repair; -547.9 ps before repair
+final-05,grt,-27.2,-538.9,-131.2,0,,,114823,RTL 73f7cfc flow dc3858a; clean clone; stopped in global route hold repair; -476.8 ps before repair; cells at placement
+eco-03,eco,7.2,0.0,6.7,0,0,,125822,final-04 final database (RTL 33506a6 flow 63d3ca1) with the ECO stage of 2db8e1f; 206 nets rerouted; SIGNOFF PASS 27 checks

@@ -9,10 +9,10 @@ spd_engine,core_area_um2,46200.4
 spd_engine,die_area_um2,47344.6
 spd_engine,excepted_endpoints,0
 spd_engine,exceptions,2
-spd_engine,hold_slack_ns,0.009873
+spd_engine,hold_slack_ns,0.006737
 spd_engine,period_ns,0.909
-spd_engine,power_mw,50.6022
-spd_engine,setup_slack_ns,0.005347
+spd_engine,power_mw,50.6093
+spd_engine,setup_slack_ns,0.007197
 spd_engine,synth_cells,114384
 spd_engine,timed_endpoints,46146
-spd_engine,wire_length_um,685180
+spd_engine,wire_length_um,685334
