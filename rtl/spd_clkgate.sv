@@ -1,9 +1,6 @@
 // Clock gate: wraps the kit's integrated clock gate so that every gated register group
 // hangs on exactly one ICG. The latch inside the cell holds the enable while clk is high.
 // scan_en drives the cell's test enable, so every gated register shifts in scan mode.
-//
-// Latency: none (a gated copy of clk).
-// Ports: clk in, enable in (sampled while clk is low), scan_en in, gated_clk out.
 module spd_clkgate (
   input  logic clk,
   input  logic enable,

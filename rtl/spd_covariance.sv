@@ -4,11 +4,6 @@
 // front end gives a slot only on odd cycles, so reads fall on even cycles and writes, three
 // cycles after their read, on odd ones. A covariance read packet reads one row between
 // frames and hands it to the event unit.
-//
-// Latency: slot at cycle W, COV read W+1, capture W+2, update W+3, write W+4. Covariance
-// read request at cycle t, row on resp_data with resp_valid at t+2.
-// Interfaces: slot and windows from the front end, clear sequence, read request, response
-// to the event unit, busy.
 module spd_covariance #(
   parameter int LANES = 2
 ) (

@@ -2,10 +2,6 @@
 // threshold, local-maximum events with lockout, and a covariance estimate every Nth frame.
 // The front end turns the s_axis stream into channel slots, LANES lanes process one channel
 // each a cycle, and the event unit decides events and drives m_axis.
-//
-// Latency: token of a channel at most 9 cycles after the beat that completes its window,
-// event handshake at most 21 cycles after the beat that completes the event.
-// Interfaces: s_axis (west), m_axis (east), scan (south, chains stitched by the flow).
 `ifndef SPD_LANES
 `define SPD_LANES 2
 `endif

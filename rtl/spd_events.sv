@@ -4,16 +4,6 @@
 // (channels 508..511 after the token of 511), and its lockout response goes back to its lane
 // once the events of c-3..c+3 are known. Events pass through a 16-entry queue to the m_axis
 // register; a covariance response row is sent as four beats ahead of any queued event.
-//
-// Latency, in clock edges after the edge that samples the token of min(c+3, 511), with
-// m_axis_tready high and nothing ahead of the event: queue write 1, m_axis register 2,
-// m_axis handshake 3. The lockout response of c is valid in the cycle after the edge that
-// samples the token of min(c+6, 511); at a frame end a lane takes up to four responses, one
-// a cycle, so the last one is valid in the fourth cycle after that edge.
-//
-// Interfaces: lane tokens in and lockout responses out (channel c on lane c mod LANES), the
-// covariance response load, status to the front end (events_room, events_idle, resp_busy,
-// all registers), and m_axis.
 module spd_events #(
   parameter int LANES = 2
 ) (

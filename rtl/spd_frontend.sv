@@ -4,11 +4,6 @@
 // slots of channels 2b-2 and 2b-3, whose windows are now complete, and in a covariance frame
 // those of 2b-6 and 2b-7. After beat 255 two flush steps finish channels 509..511, and in a
 // covariance frame four more finish the covariance of 505..511, both from a tail register.
-//
-// Latency: a beat accepted at cycle A is a step at A+1 (slots to the lanes in that cycle).
-// s_axis_tready comes from a register. Headers wait for the whole engine to be idle.
-// Interfaces: s_axis, status from the event unit, lane slots, windows, configuration,
-// memory requests and the clear sequence.
 module spd_frontend #(
   parameter int LANES = 2
 ) (

@@ -4,12 +4,6 @@
 // from last frame's bank (or from the tail store) gives x(t-1), x(t-2), the mean and the
 // lockout count. The token with energy and crossing goes to the event unit; the history row
 // is written back to the other bank when the event unit returns the channel's lockout.
-//
-// Latency from the slot cycle W: multiply W+1, adder tree W+2, round and saturate W+3,
-// energy products W+4, energy and crossing W+5, token on the outputs in W+6. History read
-// in W+1, captured in W+2. Write-back one cycle after the lockout response.
-// Interfaces: slots, windows and configuration from the front end; tokens to and lockout
-// responses from the event unit; covariance response; busy.
 module spd_lane #(
   parameter int LANES = 2,
   parameter int LANE = 0,

@@ -1,6 +1,4 @@
-# Floorplan and scan targets of spd_engine, on the floorplan (CHECK_FLOORPLAN) and the
-# placed design (CHECK_PLACED), and the flow's settings. Run by openroad; exits with
-# an error on the first run that finds a miss.
+# Floorplan and scan targets of the floorplan, the placed design and the flow's settings
 source [file dirname [info script]]/../flow/settings.tcl
 
 # Targets, from the requirements and the architecture

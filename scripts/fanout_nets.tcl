@@ -1,5 +1,4 @@
 # Signal nets over a load count in a routed database: driver, slew at one corner, worst slack
-# Run by openroad with CHECK_DESIGN, CHECK_SPEF, CHECK_CORNER (SS or FF) and optionally CHECK_MIN_LOADS (default 32)
 proc fail {message} {
   puts "FAIL fanout_nets: $message"
   exit 1

@@ -1,7 +1,5 @@
 #!/usr/bin/env bash
-# Four-state (Icarus) reset check: no control output is X or Z after reset, through the clear
-# sequence, the configuration and the first frames of a case. Usage: four_state.sh [CASE] [FRAMES];
-# FOUR_STATE_RTL names other design files (a modified copy, to see the check fail)
+# Four-state (Icarus) reset check: no control output is X or Z after reset
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)

@@ -1,5 +1,4 @@
-# Share of flip-flops clocked through an ICG. Run by openroad with CHECK_DESIGN (an .odb or a
-# netlist .v) and optionally CHECK_MIN_PCT (default 90); exits non-zero below the limit.
+# Share of flip-flops clocked through an ICG
 proc fail {message} {
   puts "FAIL gated_share: $message"
   exit 1

@@ -1,6 +1,4 @@
-# Clock insertion delay from the clk port to every sink (flip-flop CLK and SRAM clk pins), with
-# the tree propagated. Run by openroad with CHECK_DESIGN (an .odb after clock tree synthesis),
-# optionally CHECK_CORNER (SS or FF, default SS), CHECK_MAX_PS (default 350) and CHECK_SPEF.
+# Clock insertion delay from the clk port to every flop and SRAM clock pin
 proc fail {message} {
   puts "FAIL insertion_delay: $message"
   exit 1

@@ -1,6 +1,5 @@
 #!/usr/bin/env bash
-# Regression at LANES = 4: the top-level testbench built with SPD_LANES=4 (Verilator), every scenario of
-# design.json; LANES4_RTL names other design files (a modified copy, to see the check fail)
+# Bench regression at LANES = 4
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)

@@ -1,6 +1,4 @@
-# Netlist and chain table of a scan-stitched database, for the scan flush simulation in scan_flush.sh.
-# Run by openroad with CHECK_DESIGN (.odb) and CHECK_OUT (a folder); writes spd_engine.v and
-# chains.txt, one line a chain: index, flops, inverting stages from scan_in to scan_out.
+# Netlist and chain table of a scan-stitched database, for scan_flush.sh
 proc fail {message} {
   puts "FAIL scan_chains: $message"
   exit 1

@@ -1,7 +1,5 @@
 #!/usr/bin/env bash
-# Scan flush: a pattern through every chain of a scan-stitched database, simulated (Icarus) on
-# its netlist with the kit's cell models. Usage: scan_flush.sh [DATABASE.odb]; SCAN_NETLIST names
-# a netlist to simulate in place of the database's own (a modified copy, to see the check fail).
+# Scan flush through every chain of a scan-stitched database, on its netlist (Icarus)
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)

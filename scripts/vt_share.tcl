@@ -1,5 +1,4 @@
-# Vt mix of the standard cells (macros, taps, fill and decaps left out). Run by openroad with
-# CHECK_DESIGN (an .odb or a netlist .v) and optionally CHECK_MAX_SLVT_PCT (default 25).
+# Vt mix of the standard cells, macros, taps, fill and decaps left out
 proc fail {message} {
   puts "FAIL vt_share: $message"
   exit 1

@@ -1,6 +1,5 @@
 #!/bin/sh
-# GDS of a finished stage: its DEF with the kit's cell layouts, streamed by klayout with the platform's layer map.
-# Usage: stream.sh FOLDER TOP (FOLDER holds TOP.def; TOP.gds is written beside it)
+# GDS of a finished stage: its DEF with the kit's cell layouts, streamed by klayout
 set -eu
 folder=$1
 top=$2
