@@ -136,9 +136,9 @@ Python 3 with NumPy, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_H
 `build/` is best made a link to a folder under `/var/cache`; the flow redoes a stage when
 the content of its inputs changes.
 
-CI (`make ci` on a clean checkout) took 1,356 s of wall time at commit 1fd058d, with the
-flow to global placement beside the function steps; its floorplan step failed there, and
-the fix (e105bb0) was not timed again.
+CI (`.ci/run` on a clean clone with an empty HOME) passed 11 of 11 steps in 1,555 s of
+wall time at commit ef0947d, with the flow to global placement beside the function steps
+and a whole sign-off running on the same machine.
 
 ## Open
 
