@@ -150,6 +150,9 @@ and a whole sign-off running on the same machine.
   above the gates against 21, 25 trunk nets against 30), and the worst paths cross
   unbuffered 40 fF nets in lane 1's shift decode (`runs/final-05.rst`).
 - So `make signoff` has not been run to its end at HEAD, and release 1.0 is not made.
+  eco-03 is not rebuilt by one command at HEAD: it takes `make finish` at commit 3138c65
+  and then the ECO stage of 2db8e1f on that final database, by hand as in
+  `runs/eco-03.rst` (Commands), and its sign-off needs `rtl/` of 33506a6.
 - Quarter-load power of the hand-off database is 39.88% of full, 0.12 points under the
   limit. The RTL fixes of 73f7cfc (CH_EN write data held at zero, the queue's field
   select, the frame counts' own gate) are estimated to bring it to about 37.8%
