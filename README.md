@@ -136,9 +136,10 @@ Python 3 with NumPy, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_H
 `build/` is best made a link to a folder under `/var/cache`; the flow redoes a stage when
 the content of its inputs changes.
 
-CI (`.ci/run` on a clean clone with an empty HOME) passed 11 of 11 steps in 1,555 s of
-wall time at commit ef0947d, with the flow to global placement beside the function steps
-and a whole sign-off running on the same machine.
+CI (`.ci/run` on a clean clone with an empty HOME) passed 11 of 11 steps in 1,454 s of
+wall time at commit 0e0c22a (1,555 s at ef0947d, beside a whole sign-off), with the flow
+to global placement running beside the function steps. Later commits change only the
+README.
 
 ## Open
 
