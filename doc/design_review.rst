@@ -42,8 +42,8 @@ result of the last run named in the README.
    * - R3
      - Covariance frame: a write two cycles after its read takes the next read's cycle.
      - high
-     - Read, capture, update, write register, write: writes fall on odd cycles, reads
-       on even cycles.
+     - Read, capture, update, write register, write: writes fall on the cycles of the
+       step parity, reads on the other.
      - ``test=covariance`` (rows match, cov_frame_cycles 512)
      - closed (testbench at 5f2fa7d)
    * - R4

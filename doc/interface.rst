@@ -62,7 +62,8 @@ Collisions
      - Different banks by frame parity, or the per-lane tail store for each lane's last
        channels. No access waits.
    * - covariance read and write in one covariance frame
-     - Reads on even cycles, writes on odd cycles.
+     - Reads on the cycles of one parity, writes on the other. The frame takes its
+       parity from its first beat.
    * - event queue full and sample beats arriving
      - Sample beats are held. No event is dropped.
    * - ``rst_n`` falling during a handshake on ``s_axis``

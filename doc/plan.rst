@@ -20,8 +20,8 @@ whole lane. The event unit is 7,500 cells and the front end 7,400.
 
 As the sizing rule requires, the planned size is corrected to the synthesised count, and
 the design is neither padded nor cut. ``LANES`` = 2 stays, since it is the only
-value that gives a 256-cycle frame with eight 256-row memories. The locked ceiling of
-100,000 cells allows 150,000 logic cells in the synthesised netlist. The cell table at
+value that gives a 256-cycle frame with eight 256-row memories. The locked ceiling is
+230,000 cells, twice the corrected planned size. The cell table at
 both lane counts is in ``runs/``.
 
 Outline

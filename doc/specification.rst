@@ -453,7 +453,7 @@ C + not(C >>> CSHIFT) + (P >>> CSHIFT) + k, where k is 1 when the low CSHIFT bit
 not exceed those of P. This equals the expression in section Covariance for every C and
 P, and leaves one carry-save level and one adder after the captured row.
 
-Channels 504 .. 511 would need steps 256 to 259. After beat 255 of a covariance frame four
+Channels 505 .. 511 would need steps 256 to 259. After beat 255 of a covariance frame four
 covariance flush steps take them from the tail register, on the next four cycles of the
 step parity, while the next frame's first steps may already run. Those steps have no
 covariance slots, and the first of them is channel 0 at step 3. The running mean uses the
