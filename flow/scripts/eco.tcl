@@ -201,6 +201,9 @@ puts "leaf clock nets split: $split_count"
 # the same gate's net. In final-04 the 30 registers of one cluster 60 um from its gate
 # arrived at 345 to 355 ps behind a buffer that drove six such clusters (33 fF, 99 ps
 # edge at the cluster buffer), against a limit of 350 ps and a next latest of 328 ps.
+# The copy's net keeps the default width: with the trunk rule, the incremental global
+# route laid two such nets of about 60 um over 236 and 202 um (final-07), and their
+# clusters arrived up to 60 ps later than before the ECO.
 set insertion_ceiling_ps 340.0
 set late_clusters [dict create]
 foreach inst [$block getInsts] {
@@ -221,8 +224,7 @@ dict for {name cluster} $late_clusters {
   if {$upper eq "" || ![string match BUF* [[$upper getMaster] getName]] || [llength [[$input getNet] getITerms]] < 3} {
     continue
   }
-  set net [clone_clock_buffer $upper [list $input] [centre_um $upper]]
-  $net setNonDefaultRule [$block findNonDefaultRule clock_trunk]
+  clone_clock_buffer $upper [list $input] [centre_um $upper]
   puts "late cluster $name: own copy of [$upper getName]"
   incr late_count
 }
