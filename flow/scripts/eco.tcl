@@ -257,8 +257,20 @@ foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
   set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
   repair_tie_fanout $library/$cell/$port
 }
+# New nets take the placement estimate and the others keep the final extraction. Without
+# it a new net read as having no wire (final-07): the late clusters' own nets hid a hold
+# miss that extraction found again (-7.1 ps), and a hold buffer that repair took for less
+# than 95 ps came out at 183 ps, taking setup to -58.0 ps.
+estimate_parasitics -placement
+foreach corner {SS FF} {
+  read_spef -corner $corner $spef
+}
+puts "after the clock changes:"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
 # Setup repair only swaps Vt, so that no cell moves or grows. A net that a repair makes or
-# merges has no parasitics until the stage's final extraction (final-03: repair_design's ten
+# merges has only its estimate until the stage's final extraction (final-03: repair_design's ten
 # buffers came out at 505 ps of slew and -21 ps of setup), and a net whose loads are resized
 # takes a new route (final-04: a 48-load net grew from 73 to 98 fF, -27.7 ps and 357 ps
 # edges). Slew and capacitance keep their margin at global route.
