@@ -217,16 +217,28 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set late_count 0
+# Late clusters of one driver share one copy: a copy each put 14 BUFx24 inputs on three
+# gates' outputs (final-07), and the latest arrival went from 363.9 to 371.7 ps.
+set late_uppers [dict create]
+set late_inputs [dict create]
 dict for {name cluster} $late_clusters {
   set input [$cluster findITerm A]
   set upper [net_driver [$input getNet]]
-  if {$upper eq "" || ![string match BUF* [[$upper getMaster] getName]] || [llength [[$input getNet] getITerms]] < 3} {
+  if {$upper eq "" || ![string match BUF* [[$upper getMaster] getName]]} {
     continue
   }
-  clone_clock_buffer $upper [list $input] [centre_um $upper]
-  puts "late cluster $name: own copy of [$upper getName]"
-  incr late_count
+  dict set late_uppers [$upper getName] $upper
+  dict lappend late_inputs [$upper getName] $input
+}
+set late_count 0
+dict for {name upper} $late_uppers {
+  set inputs [dict get $late_inputs $name]
+  if {[llength $inputs] >= [llength [[[$upper findITerm Y] getNet] getITerms]] - 1} {
+    continue
+  }
+  clone_clock_buffer $upper $inputs [centre_um $upper]
+  puts "late clusters of $name: [llength $inputs] on a copy of it"
+  incr late_count [llength $inputs]
 }
 puts "late clusters given their own driver: $late_count"
 
@@ -275,7 +287,10 @@ report_worst_slack -min -digits 1
 # takes a new route (final-04: a 48-load net grew from 73 to 98 fF, -27.7 ps and 357 ps
 # edges). Slew and capacitance keep their margin at global route.
 repair_timing -setup -repair_tns 100 -setup_margin $setup_margin -sequence vt_swap
-repair_timing -hold -hold_margin $hold_margin
+# Hold repair keeps 40 ps of setup: a hold buffer's new wire is an estimate until
+# extraction, and in final-07 one came out at 217 ps on a path of lane 1's covariance
+# products, taking setup to -13.5 ps.
+repair_timing -hold -hold_margin $hold_margin -setup_margin 40
 
 # Only new and resized cells move while they are legalised
 set locked {}
