@@ -17,3 +17,8 @@ final-05,grt,-27.2,-538.9,-131.2,0,,,114823,RTL 73f7cfc flow dc3858a; clean clon
 eco-03,eco,7.2,0.0,6.7,0,0,,125822,final-04 final database (RTL 33506a6 flow 63d3ca1) with the ECO stage of 2db8e1f; 206 nets rerouted; SIGNOFF PASS 27 checks
 final-06,grt,-103.0,-1263.2,15.0,0,,,,RTL 73f7cfc flow 17523e9; make at 8 threads; setup +3.6 ps before the reroute after repair
 final-06-a,grt,0.0,0.0,14.9,0,,26836,,final-06 cts_repair with grt.tcl of the next commit (wire bound 60 um and repair rounds); 6 threads outside make; preview
+final-07,final,-10.1,-70.7,-8.4,0,0,26822,,RTL 73f7cfc flow f9fec9e; make signoff at 8 threads in a clean clone; grt met in 2 rounds (+9.0 / +15.0); latest clock arrival 363.9 ps
+final-07-eco1,eco,-58.1,-928.0,-69.1,0,,26836,,ECO of f9fec9e on final-07; late clusters' copies with the trunk rule routed over 236 and 202 um; arrival 416.3 ps; stopped
+final-07-eco2,eco,-58.0,-974.1,-7.1,0,,,,ECO of 514eb75; new nets without parasitics; 183 ps hold buffer on a setup path; arrival 371.8 ps; stopped
+final-07-eco3,eco,-13.5,-42.8,-7.3,0,,,,ECO of 3e4c944; placement estimate for new nets; 14 copies loading three gates; arrival 371.7 ps; stopped
+final-07-eco4,eco,3.8,0.0,-5.1,0,,,,ECO of b5b800f; one copy a driver; hold setup margin 40; insertion delay 354.0 ps at SS (limit 350); hold row_2 to history lane 1

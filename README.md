@@ -20,9 +20,11 @@ on it (`runs/eco-03.rst`). The figures below come from that run unless a row nam
 
 The block at HEAD is **not signed off**. The RTL has changed since freeze (the lanes'
 registered window select and `next_cov`, and three quarter-load fixes), and the chains are
-stitched again after the clock tree. That design was run as final-05 in a clean clone and
-stopped in global route's repair (setup -27.2 ps, hold repair from -131.2 ps), so HEAD has
-no routed database and `make signoff` has not been run to its end (`runs/final-05.rst`).
+stitched again after the clock tree. `make signoff` of that design in a clean clone
+(final-07, `runs/final-07.rst`) reached a routed database with 0 router markers; after the
+ECO stage of commit b5b800f, setup is met (+3.8 ps at SS) and two items are not: hold at
+FF (-5.1 ps, lane 1's `row_2` to `history`) and insertion delay (354.0 ps at SS against
+350 ps). Both come from lane 1's late clock clusters.
 
 **RTL freeze.** The outline was frozen at commit `33506a6` (13,595 um2 of standard cells
 and 11,204 um2 of memories at 54%, core 263.25 x 175.50 um, die 266.49 x 177.66 um) and is
@@ -57,7 +59,7 @@ reason: commit 5c19a21 (final-04's worst path, `runs/final-04-paths.txt`) and 73
 | covariance frame | <= 512 cycles | 512 | sign-off bench | closed |
 | cells | about 115,000 (planned size, corrected); ceiling 230,000 | 125,822 placed; HEAD's RTL synthesises to 112,567 | sign-off `size`, synthesis | closed |
 | full scan | eight chains, 100 MHz shift | 8 chains of 1,360 or 1,361 flops; flush passes on eco-03's netlist | `make check-scan` | closed on eco-03 |
-| `make signoff` from a clean checkout | SIGNOFF PASS and every script | not run to its end: HEAD's layout stops in global route (final-05) | `make signoff` | open |
+| `make signoff` from a clean checkout | SIGNOFF PASS and every script | final-07 at b5b800f: hold -5.1 ps at FF, insertion delay 354.0 ps at SS; setup +3.8 ps | `make signoff` | open |
 
 Timing on paths to or from a memory pin, memory power and IR drop rest on the kit's
 typical-only memory views (derated by 10% in the SDC), so they are estimates. The power
@@ -143,16 +145,17 @@ README.
 
 ## Open
 
-- HEAD's RTL and flow have no routed database. final-06 (`runs/final-06.rst`) found
-  nets of 85 to 121 um left on M2 and M3 after global route's repair (-103.0 ps after
-  the reroute). Global route now bounds wires to 60 um and repairs in rounds; a preview of
-  that stage met setup (0.0 ps) and hold (+14.9 ps) at global route, at 6 threads outside
-  make. Detailed route, the ECO, power and sign-off have not been run with it.
-- Document points to settle: the specification's flush channels (504 or 505 to 511), the
-  parity of covariance reads and writes in the interface notes, and the plan's cell
-  ceiling sentence.
-- So `make signoff` has not been run to its end at HEAD, and release 1.0 is not made.
-  eco-03 is not rebuilt by one command at HEAD: it takes `make finish` at commit 3138c65
+- `make signoff` at b5b800f (final-07, `runs/final-07.rst`): the flow reaches a routed
+  database with 0 router markers and no pin over a slew or capacitance limit; after the
+  ECO, setup is +3.8 ps at SS, hold -5.1 ps at FF on four endpoints (lane 1's `row_2` to
+  `history`, 119 ps of skew) and insertion delay 354.0 ps at SS against 350 ps. The cause
+  is lane 1's clock clusters 60 um and more from their gates; the fix belongs in the clock
+  tree stage. Three ECO faults were found and fixed on the way: the late clusters' new
+  nets with the trunk rule (routed over 236 um), new nets without parasitics during the
+  ECO's repair, and a copy of a driver for each late cluster. The stages before the ECO
+  ran at f9fec9e and were reused by content at the later commits.
+- So release 1.0 is not made.
+- eco-03 is not rebuilt by one command at HEAD: it takes `make finish` at commit 3138c65
   and then the ECO stage of 2db8e1f on that final database, by hand as in
   `runs/eco-03.rst` (Commands), and its sign-off needs `rtl/` of 33506a6.
 - Quarter-load power of the hand-off database is 39.88% of full, 0.12 points under the
@@ -170,7 +173,9 @@ README.
 - Figures that rest on the memories' typical-only views are estimates: setup and hold on
   every path to or from a memory pin (with the 10% derate), macro power, and IR drop,
   which rests on the assumed macro power.
-- The style pass over `rtl/`, `flow/`, `scripts/`, `tb/` and `doc/` is not made.
+- The style pass over `rtl/`, `scripts/` and `tb/` is not made; `doc/` and the flow
+  scripts' headers have had theirs. The covariance unit's header still names odd and even
+  cycles, where the step parity is the frame's own.
 
 ## Release 1.0
 
