@@ -149,6 +149,26 @@ behind a second buffer, and arrive late, while lane 1's window and tail-store re
 arrive early. The fix belongs in the clock tree stage (the clusters' place
 against their gate, or a gate for each far group), not in more ECO copies.
 
+The project checks of ``make signoff`` on the ECO's database at b5b800f, from the run's
+step logs and ``make check-power`` on the hand-off power runs (bench activity, TT):
+
+=====================================  ====================================  ===========
+check                                  figure                                limit
+=====================================  ====================================  ===========
+standard-cell power, quarter / full    36.29% (8.27 of 22.80 mW)             40%
+standard-cell power, idle / full       6.63% (1.51 of 22.80 mW)              15%
+flops behind an ICG                    99.92% (10,885 of 10,894)             90%
+SLVT share                             15.75% (19,076 of 121,087 cells)      25%
+utilisation at the end                 57.77%                                .
+insertion delay at SS, maximum         354.0 ps (mean 283.6 ps)              350 ps
+=====================================  ====================================  ===========
+
+Quarter load is 3.71 points under its limit, against 0.12 on eco-03 (39.88%). Full-load
+standard-cell power fell from 23.56 to 22.80 mW and quarter load from 9.39 to 8.27 mW: the
+RTL changes of 73f7cfc and the chains restitched by leaf cluster (1,603 hold buffers at
+cts_repair against 6,251 on final-04) are in this layout. The 2,342 repeaters of global
+route's wire bound are in it too.
+
 The layout picture is ``runs/final-07.png``, worst paths ``runs/final-07-paths.txt``,
 latency ``runs/final-07-clock.txt``. Global route had no overflow at any round, so there
 is no congestion map to show.

@@ -158,11 +158,10 @@ README.
 - eco-03 is not rebuilt by one command at HEAD: it takes `make finish` at commit 3138c65
   and then the ECO stage of 2db8e1f on that final database, by hand as in
   `runs/eco-03.rst` (Commands), and its sign-off needs `rtl/` of 33506a6.
-- Quarter-load power of the hand-off database is 39.88% of full, 0.12 points under the
-  limit. The RTL fixes of 73f7cfc (CH_EN write data held at zero, the queue's field
-  select, the frame counts' own gate) are estimated to bring it to about 37.8%
-  (`runs/power-02.rst`), but they are in HEAD's RTL only and not measured on a routed
-  netlist.
+- Quarter-load power of the hand-off database eco-03 is 39.88% of full, 0.12 points under
+  the limit. On HEAD's layout (final-07, ECO of b5b800f) it is 36.29% (8.27 of 22.80 mW)
+  and idle 6.63%, from `make check-power` on that run's hand-off power runs; that layout
+  is not signed off.
 - A fanout bound of 32 loads in repair_design was tried (final-05a) and withdrawn: it
   built trees of weak buffers on the lanes' operand nets, and global route read -46.5 ps
   after repair.
