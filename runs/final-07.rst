@@ -169,6 +169,29 @@ RTL changes of 73f7cfc and the chains restitched by leaf cluster (1,603 hold buf
 cts_repair against 6,251 on final-04) are in this layout. The 2,342 repeaters of global
 route's wire bound are in it too.
 
+``make signoff`` at b5b800f ends::
+
+  sign-off: SIGNOFF FAIL spd_engine (not signed off): 26 passed; failed: slack; not
+    applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+  failed steps: insertion whole_signoff
+  make signoff: FAIL (12 passed, 2 failed, commit b5b800f)
+
+and its one failing sign-off item is the hold miss above::
+
+  fail hold/func/FF: -0.00506 ns (at least 0), gen_lane[1].u_lane.row_2[2]$_DFF_P_/QN to
+    gen_lane[1].u_lane.history[61]$_DFF_P_/D; 4 of 23024 endpoints miss, by 0.01406 ns in all
+
+Every other sign-off class passes on this database, DRC, LVS 7 of 7, routing, electrical,
+equivalence, gate simulation (22 of 22) and IR drop among them. The project steps that
+pass: hand-off views (1,596 s), ICG and SLVT shares, outline, utilisation, scan flush
+(8 chains, 10,894 flops, 0 mismatched bits), fanout lists at SS and FF, four-state reset
+and the ``LANES`` = 4 bench. The sign-off's ``--record`` wrote its figures in the clone
+only; ``runs/signoff.csv`` still holds eco-03's, since this run is not signed off.
+
+The fanout lists (``runs/final-07-fanout-SS.txt``, ``-FF.txt``) hold 514 nets of 32 loads
+or more. The largest is 121 loads (``net11186``, BUFx10, 204.5 ps edge at SS); the worst
+slack among them is +16.6 ps (``net10928``, 103 loads on a BUFx24).
+
 The layout picture is ``runs/final-07.png``, worst paths ``runs/final-07-paths.txt``,
 latency ``runs/final-07-clock.txt``. Global route had no overflow at any round, so there
 is no congestion map to show.
@@ -180,7 +203,7 @@ The stages before the ECO were built once, at f9fec9e, and not built again at th
 commits; their inputs are the same by content, so ``make`` reused them. A ``make
 signoff`` that starts from an empty ``build/`` at b5b800f has not been run. The ECOs at
 f9fec9e, 514eb75 and 3e4c944 were stopped after their stage reports: no sign-off, power
-or project check ran on them. At b5b800f, ``make signoff`` went on to the hand-off views
-and the whole sign-off; SIGNOFF PASS cannot come from it, since hold at FF is not met.
-Quarter-load power of this layout, the fanout list and the scan flush are in that run's
-output only if it finished (README, Open).
+or project check ran on them. The cause given for the ECO's hold misreading (the clock
+nets' estimate) is not checked. The views check inside ``make handoff`` passed (``PASS check_views``: Liberty at
+SS, TT and FF within 1 ps of the block on every port arc, LEF, SDC); its other lines are
+not copied here.

@@ -24,7 +24,9 @@ stitched again after the clock tree. `make signoff` of that design in a clean cl
 (final-07, `runs/final-07.rst`) reached a routed database with 0 router markers; after the
 ECO stage of commit b5b800f, setup is met (+3.8 ps at SS) and two items are not: hold at
 FF (-5.1 ps, lane 1's `row_2` to `history`) and insertion delay (354.0 ps at SS against
-350 ps). Both come from lane 1's late clock clusters.
+350 ps). Both come from lane 1's late clock clusters. Its whole sign-off reads SIGNOFF
+FAIL with 26 classes passing and one failing (`slack`, that hold miss); every other
+project step passes.
 
 **RTL freeze.** The outline was frozen at commit `33506a6` (13,595 um2 of standard cells
 and 11,204 um2 of memories at 54%, core 263.25 x 175.50 um, die 266.49 x 177.66 um) and is
@@ -59,7 +61,7 @@ reason: commit 5c19a21 (final-04's worst path, `runs/final-04-paths.txt`) and 73
 | covariance frame | <= 512 cycles | 512 | sign-off bench | closed |
 | cells | about 115,000 (planned size, corrected); ceiling 230,000 | 125,822 placed; HEAD's RTL synthesises to 112,567 | sign-off `size`, synthesis | closed |
 | full scan | eight chains, 100 MHz shift | 8 chains of 1,360 or 1,361 flops; flush passes on eco-03's netlist | `make check-scan` | closed on eco-03 |
-| `make signoff` from a clean checkout | SIGNOFF PASS and every script | final-07 at b5b800f: hold -5.1 ps at FF, insertion delay 354.0 ps at SS; setup +3.8 ps | `make signoff` | open |
+| `make signoff` from a clean checkout | SIGNOFF PASS and every script | final-07 at b5b800f: SIGNOFF FAIL on `slack` (hold -5.1 ps at FF); insertion delay 354.0 ps at SS; 12 of 14 steps pass | `make signoff` | open |
 
 Timing on paths to or from a memory pin, memory power and IR drop rest on the kit's
 typical-only memory views (derated by 10% in the SDC), so they are estimates. The power
