@@ -195,7 +195,7 @@ slack among them is +16.6 ps (``net10928``, 103 loads on a BUFx24).
 A hold margin of 25 ps in the ECO, to cover the 15 ps by which its reading (+10.0 ps)
 missed the extraction (-5.1 ps), was tried outside make on the same final database with
 the script of b5b800f otherwise unchanged. Its repair found 9,471 endpoints under that
-margin, mostly scan-in pins, and added 8,712 cells (+3.3% area) on 17,509 nets to route
+margin (its worst at the end a scan-in pin, ``gen_tail[10].data[45]``), and added 8,712 cells (+3.3% area) on 17,509 nets to route
 again. That is no longer an ECO, and the run was stopped before routing.
 
 The layout picture is ``runs/final-07.png``, worst paths ``runs/final-07-paths.txt``,
