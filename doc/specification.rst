@@ -379,10 +379,15 @@ A+4    lane       shift and saturate to x; threshold partial products (mean x sc
 A+5    lane       energy products x1 x1 and x x2; threshold plus one
 A+6    lane       energy e and crossing into the token register
 A+7    events     token on the lane outputs, sampled by the event unit at its end
-A+8    events     decision of channel c-3 and write into the event queue
+A+8    events     decision of channel c-3 and write into the 16-entry event queue
 A+9    events     m_axis register loaded
 A+10   events     m_axis handshake, with ``m_axis_tready`` high and the queue empty
 =====  =========  ======================================================================
+
+Every memory is a single-port macro and takes one read or one write a cycle. Read data
+appears after the clock edge that takes the address and is valid in that cycle only, so it
+is captured in a register at the next edge. A read in the cycle of a write returns the old
+word.
 
 The COEF row of a channel is read in the step before the channel's own step and held in
 a capture register, so a pause of the input costs nothing. The running mean' is formed in
@@ -398,11 +403,11 @@ sample c+6 completes that window, so the event's handshake is 10 cycles after th
 
 After beat 255 two flush steps, in the two cycles after its step, finish channels 509 and
 510, then 511, from a tail register that holds samples 504 .. 511. They wait for no input.
-Channel 511 is a step in A+3 and its token reaches the event unit in A+9, so the events of
-channels 508 .. 511 leave 12 cycles after beat 255. A covariance frame has the same
-figures, since its flush steps follow beat 255 at the same distance. Each event queued
-ahead adds one cycle. The testbench measured at most 12 cycles (``test=workload``,
-``test=pause``, ``test=covariance``), against the bound of 21.
+Channel 511 is a step in A+3 and its token reaches the event unit in A+9, where it decides
+channels 508 .. 511 together, so their events leave 12 cycles after beat 255. A covariance
+frame has the same figures, since its flush steps follow beat 255 at the same distance.
+Each event queued ahead adds one cycle. The testbench measured at most 12 cycles
+(``test=workload``, ``test=pause``, ``test=covariance``), against the bound of 21.
 
 History rows
 ------------

@@ -1,6 +1,4 @@
-// Clock gate: wraps the kit's integrated clock gate so that every gated register group
-// hangs on exactly one ICG. The latch inside the cell holds the enable while clk is high.
-// scan_en drives the cell's test enable, so every gated register shifts in scan mode.
+// Kit ICG wrapper, test enable on scan_en
 module spd_clkgate (
   input  logic clk,
   input  logic enable,

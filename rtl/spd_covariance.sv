@@ -1,9 +1,7 @@
 // Covariance unit of one lane. In a covariance frame each enabled channel c of the lane
 // loads its operand register with samples c..c+7, forms the eight products s[c] s[c+k], and
-// updates its row of eight 32-bit terms in COV by read, capture, update and write. The
-// front end gives a slot only on odd cycles, so reads fall on even cycles and writes, three
-// cycles after their read, on odd ones. A covariance read packet reads one row between
-// frames and hands it to the event unit.
+// updates its row of eight 32-bit terms in COV by a read-modify-write. A covariance read
+// packet reads one row between frames and hands it to the event unit.
 module spd_covariance #(
   parameter int LANES = 2
 ) (
@@ -94,7 +92,7 @@ module spd_covariance #(
   assign busy = read_valid_1 | capture_valid_2 | update_valid_3 | write_valid_4
                 | config_capture | resp_valid;
 
-  // Operand register, clocked only by covariance slots
+  // Operand register
   logic [95:0] operand;
   logic        operand_clock;
 
@@ -126,8 +124,8 @@ module spd_covariance #(
     end
   end
 
-  // Target split by the shift: P >>> s and the low s bits of P, so that the update
-  // stage holds only the terms that depend on the row read from COV
+  // Split the target into P >>> s and its low s bits here, so the update stage holds
+  // only the terms that depend on the COV row
   logic [14:0]        shift_mask;
   logic signed [31:0] target [8];
   logic signed [31:0] target_high [8];
@@ -156,7 +154,7 @@ module spd_covariance #(
     end
   end
 
-  // COV row capture at the macro
+  // COV row capture
   logic [255:0] cov_read;
   logic [255:0] row;
   logic         row_clock;
@@ -174,9 +172,9 @@ module spd_covariance #(
 
   assign resp_data = row;
 
-  // Update: C' = C + ((P - C) >>> s), written as C + ~(C >>> s) + (P >>> s) + carry, where
-  // the carry is 1 when the low s bits of C do not exceed those of P. This equals the
-  // shifted difference exactly and leaves one carry-save level and one adder.
+  // We form C' = C + ((P - C) >>> s) as C + ~(C >>> s) + (P >>> s) + carry, with the carry
+  // set when the low s bits of C do not exceed those of P. The result is the same, and the
+  // path after the captured row is one carry-save level and one adder.
   logic [255:0] row_next;
 
   always_comb begin
@@ -207,7 +205,7 @@ module spd_covariance #(
     write_data <= row_next;
   end
 
-  // COV port: clear, write-back, slot read, packet read
+  // COV port
   logic       port_enable;
   logic       port_write;
   logic [7:0] port_address;
@@ -236,7 +234,8 @@ module spd_covariance #(
     .read_data    (cov_read)
   );
 
-  // Reads on even cycles, writes on odd ones: never two accesses in one cycle
+  // Slot reads and write-backs fall on cycles of opposite parity, so the single port
+  // never sees two accesses in one cycle
   always_ff @(posedge clk) begin
     if (!rst) begin
       assert (32'(clear_valid) + 32'(write_valid_4) + 32'(read_valid_1) + 32'(read_valid) <= 1);

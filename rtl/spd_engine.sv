@@ -1,7 +1,6 @@
-// Spike-detection engine: 512 channels, whitening, nonlinear energy, running-mean
-// threshold, local-maximum events with lockout, and a covariance estimate every Nth frame.
-// The front end turns the s_axis stream into channel slots, LANES lanes process one channel
-// each a cycle, and the event unit decides events and drives m_axis.
+// Top level of the 512-channel spike-detection engine. The front end turns the s_axis
+// stream into channel slots, each lane processes one channel a cycle, and the event unit
+// decides events with their lockout and drives m_axis.
 `ifndef SPD_LANES
 `define SPD_LANES 2
 `endif
@@ -31,15 +30,12 @@ module spd_engine #(
   output logic [7:0]  scan_out
 );
 
-  // History tail store depth D, in rows a lane. Frame n writes a history row when its
-  // lockout response comes back, at most W(c+6) + 6 + 4 + 1 for channel c (slot cycle of
-  // c+6, token 6 cycles later, response within 4, write register 1). With beats back to
-  // back, W(c+6) <= W255 + 4 - D for the last row below the tail (lane 0, c = 510 - 2D),
-  // and frame n+1 reads its first bank row at W255 + 3 at the earliest. So
-  // W255 + 15 - D < W255 + 3, D = 13. Lane 1 gives the same bound.
+  // History tail store depth. The last 13 rows of a lane can still wait for their
+  // write-back when the next frame reads its first bank row, so they are kept in flops
+  // (specification, section History tail store).
   localparam int HIST_TAIL = 13;
 
-  // Registered reset on the ungated clock
+  // Reset register, ungated clock
   logic rst;
 
   always_ff @(posedge clk) begin
@@ -194,7 +190,7 @@ module spd_engine #(
     );
   end
 
-  // Covariance response from the lane that holds the channel
+  // Covariance response select
   always_comb begin
     resp_load = |lane_resp_valid;
     resp_data = '0;

@@ -1,9 +1,7 @@
-// Event unit of the spike-detection engine. Each channel token is compared with its three
-// lower neighbours when it arrives, and the results are kept in an eight-slot channel window
-// indexed by channel[2:0]. Channel c is decided in the cycle after the token of c+3 arrives
-// (channels 508..511 after the token of 511), and its lockout response goes back to its lane
-// once the events of c-3..c+3 are known. Events pass through a 16-entry queue to the m_axis
-// register; a covariance response row is sent as four beats ahead of any queued event.
+// Event unit of the engine. Each channel token is compared with its three lower
+// neighbours on arrival and kept in an eight-slot channel window, where the local maximum
+// and the lockout decide the channel's event. The lockout of each channel then goes back to
+// its lane, and events leave through a queue, behind any covariance response being sent.
 module spd_events #(
   parameter int LANES = 2
 ) (
@@ -44,18 +42,14 @@ module spd_events #(
   localparam int DEPTH = 16;
   localparam int RECORD_BITS = 53;
 
-  // Queue reserve.
-  // events_room is loaded from the queue count after edge n and lets the front end accept a
-  // beat at edge n+1. Events not yet in that count are written at edge n+1 or later, so they
-  // are decided from tokens sampled at edge n or later. A token is sampled at most
-  // TOKEN_LATENCY edges after its beat, so those events come from the beats accepted at
-  // edges n-TOKEN_LATENCY .. n+1. We count one beat more than that, as slack for a
-  // retiming register on the lanes' side. W beats complete at most 2W+3 channels (beat 255
-  // also completes 509..511 in the flush cycles); each token c >= 3 decides c-3 and token 511
-  // also decides 509..511, so at most 2W+6 channels are decided. Events of one frame are at
-  // least four channels apart, so 30 decided channels give at most 8 events. A window that
-  // crosses a frame end decides fewer channels (beat 1 completes channel 0 only), and gives
-  // at most 7.
+  // Queue reserve. events_room is loaded from the count after edge n and admits a beat at
+  // edge n+1. Events missing from that count are decided from tokens sampled at edge n or
+  // later, and a token is sampled at most TOKEN_LATENCY edges after its beat, so they come
+  // from the beats accepted at edges n-TOKEN_LATENCY .. n+1. We count one beat more, as slack
+  // for a retiming register in the lanes. W beats complete at most 2W+3 channels and decide
+  // at most 2W+6, since token 511 also decides 509..511. Events of one frame are at least
+  // four channels apart, so 30 decided channels give at most 8 events. A window across a
+  // frame end decides fewer channels and gives at most 7.
   localparam int TOKEN_LATENCY = 9;
   localparam int WINDOW_BEATS = TOKEN_LATENCY + 3;
   localparam int WINDOW_DECISIONS = 2 * WINDOW_BEATS + 6;
@@ -170,8 +164,8 @@ module spd_events #(
     token_last = lane_token_valid[LANES-1] & (token_channel[LANES-1] == 9'(CHANNEL_LAST));
   end
 
-  // Channels c-1..c-3 of the next token, read with a one-hot select from a register so that
-  // only the last 2:1 choice waits for the lane inputs
+  // Read channels c-1..c-3 of the next token through a registered one-hot select, so only
+  // the last 2:1 choice waits for the lane inputs
   always_comb begin
     for (int k = 1; k <= 3; k++) begin
       recent_energy[k] = '0;
@@ -183,10 +177,10 @@ module spd_events #(
     end
   end
 
-  // Compare each token with channels c-1..c-3; ties go to the lower channel. Tokens arrive
-  // in channel order, so a token is the upper one of a pair exactly when its parity differs
-  // from the expected one; its c-1 is then on the lane below. Both cases are compared and
-  // the choice is made last, off the comparator inputs.
+  // Compare each token with channels c-1..c-3, ties going to the lower channel. A token
+  // whose parity differs from the expected one is the upper of a pair, and its c-1 arrives
+  // on the lane below in the same cycle. We compare both cases and choose last, off the
+  // comparator inputs.
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
       logic [3:0] lower_wins;
@@ -213,8 +207,7 @@ module spd_events #(
     end
   end
 
-  // Window writes. Slot s holds the channels c with c mod 8 = s, which all come from lane
-  // s mod LANES.
+  // Window writes. Slot s holds the channels with c mod 8 = s, all from lane s mod LANES.
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
       slot_write[s] = lane_token_valid[s % LANES] & (token_channel[s % LANES][2:0] == 3'(s));
@@ -229,7 +222,7 @@ module spd_events #(
     end
   end
 
-  // Window slots: flags on every token, energy on crossings only
+  // Window slots
   for (genvar s = 0; s < SLOTS; s++) begin : gen_window
     logic        flags_clock;
     logic        energy_clock;
@@ -277,8 +270,8 @@ module spd_events #(
     assign window_energy[s] = energy;
   end
 
-  // Frame number of the channels being decided. It is taken with channel 3, whose token
-  // starts the frame's decisions, since channel 0 may arrive with the last frame's 511.
+  // Take the frame number with channel 3, whose token starts the frame's decisions.
+  // Channel 0 can arrive together with channel 511 of the frame before.
   logic frame_clock;
 
   spd_clkgate u_frame_gate (
@@ -292,7 +285,7 @@ module spd_events #(
     frame_current <= token_frame[3 % LANES];
   end
 
-  // Decision strobes: token c decides c-3, token 511 also decides 509..511
+  // Decision strobes
   always_comb begin
     decide_slot_next = '0;
     for (int l = 0; l < LANES; l++) begin
@@ -342,8 +335,8 @@ module spd_events #(
     end
   end
 
-  // Local maximum. Neighbours outside 0..511 are masked with flags taken at arrival: the
-  // slots there hold the other frame's channels.
+  // Local maximum. Neighbours outside 0..511 are masked with flags taken at arrival,
+  // because those slots hold the other frame's channels.
   always_comb begin
     for (int i = 0; i < SLOTS; i++) begin
       logic beaten;
@@ -357,8 +350,8 @@ module spd_events #(
     end
   end
 
-  // Event record; at most one event a cycle, since the channels decided together are
-  // within three of each other
+  // Event record. There is at most one event a cycle, since the channels decided together
+  // are within three of each other.
   always_comb begin
     event_any = |event_slot;
     event_energy = '0;
@@ -370,8 +363,8 @@ module spd_events #(
     event_record = {frame_current, event_channel, event_energy};
   end
 
-  // Lockout bookkeeping by channel[3:0]: ready when c+3 is decided (or the frame's end),
-  // near when an event lies within three channels of the same frame
+  // Lockout ring by channel[3:0]. A channel is ready once c+3 is decided, and near when an
+  // event of its frame lies within three channels.
   always_comb begin
     ready_now = '0;
     near_now = '0;
@@ -404,8 +397,8 @@ module spd_events #(
     end
   end
 
-  // One response a lane a cycle, in channel order. The hit of this cycle's events is
-  // selected per slot, so that the pointer select runs in parallel with the decision.
+  // Lockout responses, one a lane a cycle in channel order. This cycle's hit is selected
+  // per slot, so the pointer select runs in parallel with the decision.
   always_comb begin
     ready_effective = lock_ready | ready_now;
     lock_issue = '0;
@@ -475,8 +468,8 @@ module spd_events #(
     assign queue_record[e] = entry;
   end
 
-  // Output register source: a waiting response goes first. The data select leaves
-  // m_axis_tready out; it only reaches the load enable.
+  // Output register source. A waiting response goes first, and m_axis_tready reaches only
+  // the load enable, not the data select.
   always_comb begin
     queue_push = event_any;
     queue_head = queue_record[queue_read_pointer];
@@ -579,14 +572,13 @@ module spd_events #(
     m_axis_tlast <= output_last_next;
   end
 
-  // tvalid drops at the first edge where the rst_n pin is 0
+  // tvalid falls at the first edge that samples the rst_n pin low
   always_ff @(posedge clk) begin
     m_axis_tvalid <= output_valid_next;
   end
 
-  // Status. These are taken from the state before the edge and from this cycle's strobes,
-  // not from m_axis_tready, to keep the port's input delay off them; a pop is only counted
-  // one cycle later, which errs on the safe side.
+  // Status, from the state and this cycle's strobes but not from m_axis_tready, to keep the
+  // port's input delay off them. A pop is therefore counted one cycle late, which is safe.
   always_ff @(posedge clk) begin
     if (rst) begin
       events_room <= 1'b1;

@@ -1,9 +1,6 @@
-// Front end of the engine: takes the s_axis stream into a two-entry buffer, decodes
-// packets into the register file and into memory requests, and turns each frame into steps.
-// Step b (one a sample beat) shifts beat b into a five-beat window and gives the lanes the
-// slots of channels 2b-2 and 2b-3, whose windows are now complete, and in a covariance frame
-// those of 2b-6 and 2b-7. After beat 255 two flush steps finish channels 509..511, and in a
-// covariance frame four more finish the covariance of 505..511, both from a tail register.
+// Front end of the engine. It buffers the s_axis stream, decodes configuration packets
+// into the register file and into memory requests, and turns each frame into steps that
+// hand channel slots to the lanes. After reset it also runs the clear sequence.
 module spd_frontend #(
   parameter int LANES = 2
 ) (
@@ -105,7 +102,7 @@ module spd_frontend #(
   logic [511:0] history_valid;
   logic [7:0]   cov_period;
 
-  // Enables and history-valid bits of the coming steps
+  // Lookahead enables and history bits
   logic        current_enable_even;
   logic        current_enable_odd;
   logic        ahead_enable_even;
@@ -174,7 +171,7 @@ module spd_frontend #(
     accept = s_axis_tvalid & s_axis_tready;
   end
 
-  // Input buffer: the head is consumed in the cycle after its handshake unless held
+  // Head and skid registers
   logic head_load;
   logic skid_load;
   logic head_valid_next;
@@ -295,8 +292,8 @@ module spd_frontend #(
     end
   end
 
-  // next_cov is registered from the next count and period, so that its compare stays out
-  // of the step decisions, which fan out to both lanes
+  // Register next_cov from the next count and period, to keep its compare out of the step
+  // decisions that fan out to both lanes
   always_comb begin
     period_write = commit_register & (commit_operand[7:0] == 8'h10);
     cov_period_next = period_write ? head_data[7:0] : cov_period;
@@ -309,7 +306,7 @@ module spd_frontend #(
     end
   end
 
-  // Flush state of the next cycle
+  // Next flush state
   always_comb begin
     flush_active_next = flush_active;
     flush_second_next = flush_second;
@@ -419,8 +416,8 @@ module spd_frontend #(
     end
   end
 
-  // Frame counts change only at a frame's first and last step, so they have their own
-  // gate rather than the control clock, which runs in nearly every cycle of a frame.
+  // Frame counters get their own gate, because the control clock runs in nearly every
+  // cycle of a frame
   logic frame_count_clock;
 
   spd_clkgate u_frame_count_gate (
@@ -444,7 +441,7 @@ module spd_frontend #(
     end
   end
 
-  // Packet payload words 0..2; word 3 is the last beat itself
+  // Payload words 0..2 (word 3 is the last beat)
   logic [31:0] payload [3];
   logic        payload_clock;
 
@@ -490,12 +487,12 @@ module spd_frontend #(
     end
   end
 
-  // CH_EN and history-valid bits, by 32-bit word
+  // CH_EN and history-valid words
   logic [511:0] history_set;
   logic [31:0]  register_data;
 
-  // The write data reads zero outside a register write. Taken from head_data directly, the
-  // D pins of the 512 CH_EN flops and the rising terms would follow every sample beat.
+  // Hold the write data at zero outside a register write. Taken from head_data directly,
+  // the D pins of the 512 CH_EN flops and the rising terms would follow every sample beat.
   assign register_data = commit_register ? head_data : '0;
 
   for (genvar w = 0; w < 16; w++) begin : gen_words
@@ -531,7 +528,7 @@ module spd_frontend #(
       .gated_clk (history_clock)
     );
 
-    // A channel enabled by this write starts again from the initial row
+    // Rising CH_EN bit clears history valid
     always_ff @(posedge history_clock) begin
       if (rst) begin
         history_word <= '0;
@@ -546,7 +543,7 @@ module spd_frontend #(
     assign history_valid[32*w +: 32] = history_word;
   end
 
-  // Slots of this cycle: main step b, flush step 256 or 257, covariance flush 256..259
+  // Slots of this cycle
   logic       main_even_valid;
   logic       main_odd_valid;
   logic [8:0] main_even_channel;
@@ -599,7 +596,7 @@ module spd_frontend #(
     cov_flush_odd_valid = cov_flush_fire & channel_enable[cov_flush_odd_channel];
   end
 
-  // Lane routing: channel c goes to lane c mod LANES
+  // Lane routing
   logic       even_enable;
   logic       odd_enable;
   logic       even_history;
@@ -711,8 +708,7 @@ module spd_frontend #(
     end
   end
 
-  // Tail slots of the next cycle, for the lanes' registered window selects. The first flush
-  // step gives channels 510 and 509, the second 511.
+  // Next-cycle tail selects
   always_comb begin
     tail_second_next = flush_second_next;
     for (int l = 0; l < LANES; l++) begin
@@ -724,10 +720,9 @@ module spd_frontend #(
     end
   end
 
-  // Lookahead of the next two steps' enables and history-valid bits, so that no slot
-  // waits for a 512-bit lookup. Step b+2 has channels 2b+2 (mod 512: channel 0 of the next
-  // frame after beat 255) and 2b+1. Between frames the lookahead takes channel 0's bits as
-  // a register write leaves them, so that a frame may start in the next cycle.
+  // Look up the enable and history bits two steps ahead, so no slot waits for a 512-bit
+  // select. Between frames the lookahead follows channel 0 through a register write, so a
+  // frame can start in the next cycle.
   logic lookahead_clock;
   logic channel_0_enable_next;
   logic channel_0_history_next;
@@ -772,9 +767,8 @@ module spd_frontend #(
     end
   end
 
-  // Five-beat window: samples 2b-7 .. 2b-1 in registers, beat b from the buffer. Sample
-  // 2b-8 is not kept, since no lane uses it. Samples of beats before 0 read as zero, so
-  // the window needs no clearing between frames.
+  // Five-beat window. The oldest sample is not kept because no lane uses it, and beats
+  // before 0 read as zero, so the window needs no clearing between frames.
   logic [83:0]  window;
   logic [23:0]  beat_samples;
   logic [107:0] window_full;
@@ -791,9 +785,8 @@ module spd_frontend #(
     window_full[11:0] = (beat >= 8'd4) ? window[11:0] : 12'd0;
   end
 
-  // The window bus to the lanes reads zero in a step from which no lane captures. Its
-  // 108 wires cross the die to both lanes, and at a quarter of the channels enabled they
-  // would otherwise switch on every beat.
+  // Hold the window bus at zero in a step from which no lane captures. Its 108 wires
+  // cross the die, and at quarter load they would otherwise switch on every beat.
   always_comb begin
     window_use = |(slot_valid & slot_enable & ~slot_tail) | |(cov_slot_valid & ~cov_slot_tail);
     window_main = window_use ? window_full : '0;
@@ -810,7 +803,7 @@ module spd_frontend #(
     window <= {beat_samples, window[83:24]};
   end
 
-  // Tail register: samples 504..511, for the steps after beat 255
+  // Tail register, samples 504..511
   spd_clkgate u_tail_gate (
     .clk       (clk),
     .enable    (frame_end),
@@ -822,8 +815,8 @@ module spd_frontend #(
     window_tail <= window_full[107:12];
   end
 
-  // Coefficient rows are written in the cycle of the packet's last beat, so that a frame
-  // can start in the next cycle and fetch them. A covariance read goes one cycle later.
+  // Write a coefficient row in the cycle of the packet's last beat, so a frame that starts
+  // in the next cycle already fetches it
   logic [LANES-1:0] commit_lane;
   logic             request_clock;
   logic             request_data_clock;
@@ -868,12 +861,9 @@ module spd_frontend #(
   // Clear sequence output
   assign clear_valid = clear_active & !rst;
 
-  // Handshake registers. tready drops at the first edge where the rst_n pin is 0. In a
-  // covariance frame it rises only in every other cycle and with the buffer empty, so that
-  // every beat is a step in the cycle after its handshake and steps fall on cycles of one
-  // parity (cov_phase), COV reads on the other and COV writes, three cycles after their
-  // reads, on the first again. A covariance frame takes its parity from its first beat,
-  // unless COV accesses of the frame before are still in flight.
+  // Handshake registers. tready falls at the first edge that samples the rst_n pin low. In
+  // a covariance frame it rises only every other cycle and with the buffer empty, so the
+  // steps keep one parity (cov_phase) and COV reads never meet COV writes.
   logic occupancy_low;
 
   always_ff @(posedge clk) begin
@@ -906,8 +896,8 @@ module spd_frontend #(
     end
   end
 
-  // Step rules: the flush steps and the next frame's first steps, and the covariance
-  // flush and the next covariance frame's steps, never meet on one lane
+  // Flush steps never meet the next frame's first steps on one lane, and covariance flush
+  // steps never meet the next covariance frame's steps
   always_ff @(posedge clk) begin
     if (!rst) begin
       assert (next_cov == ((cov_period != 8'd0) && (cov_count == cov_period - 8'd1)));

@@ -1,9 +1,8 @@
-// One lane of the engine: processes the channels c with c mod LANES equal to its index, one
-// a cycle, and never stalls. A slot loads the lane's own window register, the whitening
-// multipliers use the coefficient row fetched one step ahead, and the history row read
-// from last frame's bank (or from the tail store) gives x(t-1), x(t-2), the mean and the
-// lockout count. The token with energy and crossing goes to the event unit; the history row
-// is written back to the other bank when the event unit returns the channel's lockout.
+// One lane of the engine, which processes the channels c with c mod LANES equal to its
+// index, one a cycle. Each channel is whitened with its coefficient row, and its history row
+// from the last frame gives x(t-1), x(t-2), the running mean and the lockout count for the
+// energy and the threshold. The token goes to the event unit, and the new history row is
+// written to the other bank once the event unit returns the channel's lockout.
 module spd_lane #(
   parameter int LANES = 2,
   parameter int LANE = 0,
@@ -67,12 +66,10 @@ module spd_lane #(
   localparam int TAIL_FIRST = ROWS - HIST_TAIL;
   localparam int QUEUE_DEPTH = 8;
 
-  // Lane copies of the configuration. The front end's registers sit across the die; a shift
-  // amount that feeds the adder tree, the mean update or the covariance update directly
-  // carries that crossing's wire delay into a full-logic path. A copy lags its source by one
-  // cycle, and a register write completes only while the engine is idle (Specification,
-  // Flow control), so no sample or covariance slot sees the lag. The gate opens only when
-  // the source differs from the copy, or in reset.
+  // Lane copies of the configuration. The front end's registers sit across the die, so we
+  // copy the shift amounts here to keep that wire delay out of the adder tree and the update
+  // paths. The copy lags by one cycle, which no slot sees because a register write completes
+  // only while the engine is idle.
   logic [3:0] lane_whiten_shift;
   logic [3:0] lane_mean_shift;
   logic [3:0] lane_cov_shift;
@@ -106,9 +103,9 @@ module spd_lane #(
     end
   end
 
-  // Tail select and flush step, registered here from the front end's values for the next
-  // cycle. They drive all 96 window bits. Taken from the slot instead, they would put the
-  // front end's step decode in front of those loads, across the die.
+  // Register the tail select here from the front end's next-cycle values. It drives all 96
+  // window bits, and taken from the slot it would put the step decode across the die in
+  // front of those loads.
   localparam logic [2:0] FIRST_OFFSET = (510 % LANES == LANE) ? 3'd2 : 3'd1;
 
   logic       tail_select;
@@ -132,12 +129,10 @@ module spd_lane #(
     tail_second <= tail_second_next;
   end
 
-  // The tail slot's channel less 508 is its first sample in window_tail: 510 or 509 in the
-  // first flush step, 511 in the second
+  // Tail window offset, the slot's channel less 508
   assign tail_offset = tail_second ? 3'd3 : FIRST_OFFSET;
 
-  // Window source: the lane's slice of the shared window in a frame, the tail register
-  // after the last beat
+  // Window source
   logic [95:0] main_slice;
   logic [95:0] tail_slice;
   logic [95:0] window_next;
@@ -215,7 +210,7 @@ module spd_lane #(
     token_frame <= frame_5;
   end
 
-  // Window register: clocked only for an enabled channel's slot
+  // Window register
   logic [95:0] window;
   logic        window_clock;
 
@@ -230,7 +225,7 @@ module spd_lane #(
     window <= window_next;
   end
 
-  // COEF: read one step ahead, captured in the cycle after the read, held otherwise
+  // COEF read and capture
   logic [111:0] coef_read;
   logic [111:0] coef_row;
   logic         coef_capture;
@@ -280,7 +275,7 @@ module spd_lane #(
     scale_1 <= coef_row[111:96];
   end
 
-  // History read in stage 1: last frame's bank, or the tail store for the last rows
+  // History read
   logic [7:0] row_1;
   logic       tail_1;
   logic       history_read_1;
@@ -311,7 +306,7 @@ module spd_lane #(
     read_bank_2 <= read_bank_1;
   end
 
-  // Stage 2: history capture and adder tree with the rounding constant
+  // Stage 2: history and adder tree
   logic [63:0]        hist_a_read;
   logic [63:0]        hist_b_read;
   logic [63:0]        tail_row [HIST_TAIL];
@@ -360,7 +355,7 @@ module spd_lane #(
     scale_2 <= scale_1;
   end
 
-  // Stage 3: shift and saturate; threshold partial products
+  // Stage 3: saturation and threshold
   logic signed [27:0] shifted;
   logic signed [15:0] whitened_next;
   logic [27:0]        history_mean;
@@ -408,7 +403,7 @@ module spd_lane #(
     threshold_high_3 <= history_mean * scale_2[15:8];
   end
 
-  // Stage 4: energy products; threshold plus one
+  // Stage 4: energy products
   logic signed [31:0] square_4;
   logic signed [31:0] cross_4;
   logic [36:0]        threshold_4;
@@ -439,7 +434,7 @@ module spd_lane #(
     lock_4 <= lock_3;
   end
 
-  // Stage 5: energy and crossing. e > thr holds exactly when psi >= 8 (thr + 1).
+  // Stage 5: energy and crossing. We test psi >= 8 (thr + 1), which is the same as e > thr.
   logic signed [32:0] psi;
   logic signed [41:0] margin;
   logic [27:0]        energy_next;
@@ -468,7 +463,7 @@ module spd_lane #(
     .gated_clk (stage_5_clock)
   );
 
-  // Flags on every token, so that a disabled channel's token carries zeros
+  // Flags on the control clock, so a disabled channel's token carries zeros
   always_ff @(posedge control_clock) begin
     token_crossing <= enable_5 & (margin >= 42'sd0);
     token_locked <= enable_5 & (lock_4 != 4'd0);
@@ -484,8 +479,7 @@ module spd_lane #(
     lock_5 <= lock_4;
   end
 
-  // Stage 6: running mean, mean' = mean + ((e - mean) >>> MSHIFT), in the same split form as
-  // the covariance update
+  // Stage 6: running mean, split as in the covariance update
   logic [27:0] mean_next;
   logic [27:0] energy_high;
   logic [14:0] energy_low;
@@ -496,7 +490,7 @@ module spd_lane #(
     mean_next = mean_5 + ~mean_high_5 + energy_high + 28'(mean_low_5 <= energy_low);
   end
 
-  // Write-back queue: one entry a token until its lockout response
+  // Write-back queue
   logic [2:0] queue_write;
   logic [2:0] queue_read;
   logic [2:0] queue_select;
@@ -515,13 +509,11 @@ module spd_lane #(
     .gated_clk (queue_clock)
   );
 
-  // An entry's enable bit is written at every push, its fields only for an enabled
-  // channel, since a disabled channel's entry is never written back.
+  // Entry enable bits
   logic [QUEUE_DEPTH-1:0] entry_enable;
 
-  // Field select of the head: it follows the read pointer onto enabled entries only and
-  // holds on a disabled channel's entry, whose fields are never used. A read mux driven by
-  // queue_read itself switches on every token at any CH_EN.
+  // Head field select. It moves only onto enabled entries, because a mux driven by
+  // queue_read itself would switch on every token at any CH_EN.
   always_comb begin
     read_next = queue_read + 3'(lock_valid);
     if (queue_push && queue_write == read_next) begin
@@ -567,7 +559,7 @@ module spd_lane #(
       .gated_clk (entry_clock)
     );
 
-    // Data fields: x1' = x, x2' = x1, mean', and the lockout count read
+    // Fields of the new row
     always_ff @(posedge entry_clock) begin
       row <= 8'(token_channel >> ROW_SHIFT);
       bank <= !token_frame[0];
@@ -579,7 +571,7 @@ module spd_lane #(
     assign entry_data[e] = data;
   end
 
-  // Write register: the lockout count is final once the response arrives
+  // Write register
   logic        head_enable;
   logic [7:0]  head_row;
   logic        head_bank;
@@ -625,7 +617,7 @@ module spd_lane #(
     write_data <= {lock_next, head_data[59:0]};
   end
 
-  // Tail store: rows whose write-back can still be in flight when the next frame reads them
+  // History tail store
   for (genvar t = 0; t < HIST_TAIL; t++) begin : gen_tail
     logic        tail_clock;
     logic [63:0] data;
@@ -644,7 +636,7 @@ module spd_lane #(
     assign tail_row[t] = data;
   end
 
-  // HIST banks: clear, write-back, read
+  // HIST bank ports
   logic       bank_write [2];
   logic       bank_read [2];
   logic       bank_enable [2];
@@ -707,15 +699,15 @@ module spd_lane #(
 
   assign busy = pipe_busy | (queue_count != 4'd0) | write_valid | coef_capture | cov_busy;
 
-  // A read and a write never meet on one bank; responses come in token order (a disabled
-  // channel's entry keeps no row to compare)
+  // A read and a write never meet on one bank, and lockout responses come in token order.
+  // A disabled channel's entry keeps no row to compare.
   always_ff @(posedge clk) begin
     if (!rst) begin
       assert (!(bank_write[0] && bank_read[0]) && !(bank_write[1] && bank_read[1]));
       assert (!lock_valid || (queue_count != 4'd0 && (!head_enable || 8'(lock_channel >> ROW_SHIFT) == head_row)));
       assert (!(queue_count == 4'(QUEUE_DEPTH) && queue_push && !lock_valid));
 
-      // Tail slots are exactly those of channels 509..511
+      // Tail slots only for channels 509..511
       assert (!slot_valid || tail_select == (slot_channel >= 9'd509));
       assert (!(slot_valid && tail_select) || tail_offset == slot_channel[2:0] - 3'd4);
     end

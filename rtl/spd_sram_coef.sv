@@ -1,8 +1,4 @@
-// Coefficient memory of one lane, 256 rows of 128 bits (eight coefficients and the threshold
-// scale in bits [111:0]). Bits [127:112] are written as zero and not read.
-// Single port: one read or one write a cycle. Read data appears after the clock edge that
-// takes the address and is valid for that one cycle only, so the user captures it then.
-// A read in the cycle of a write returns the old word.
+// COEF memory of one lane
 module spd_sram_coef (
   input  logic              clk,
   input  logic              scan_en,
@@ -19,8 +15,8 @@ module spd_sram_coef (
 
   assign read_data = macro_read[111:0];
 
-  // The macro takes a clock edge only in a cycle that accesses it: its clock pin draws
-  // power at every edge, enabled or not.
+  // Gate the macro clock with the chip enable, because the clock pin draws power at every
+  // edge, enabled or not
   logic macro_clock;
 
   spd_clkgate u_macro_gate (

@@ -1,7 +1,4 @@
-// History memory of one lane and one frame parity, 256 rows of 64 bits.
-// Single port: one read or one write a cycle. Read data appears after the clock edge that
-// takes the address and is valid for that one cycle only, so the user captures it then.
-// A read in the cycle of a write returns the old word.
+// HIST memory of one lane and one frame parity
 module spd_sram_hist (
   input  logic              clk,
   input  logic              scan_en,
@@ -12,8 +9,8 @@ module spd_sram_hist (
   output logic [63:0]       read_data
 );
 
-  // The macro takes a clock edge only in a cycle that accesses it: its clock pin draws
-  // power at every edge, enabled or not.
+  // Gate the macro clock with the chip enable, because the clock pin draws power at every
+  // edge, enabled or not
   logic macro_clock;
 
   spd_clkgate u_macro_gate (

@@ -1,4 +1,4 @@
-// Behavioural model of the kit clock gate ICGx1_ASAP7_75t_L, for local RTL simulation only
+// Simulation model of the kit clock gate
 module ICGx1_ASAP7_75t_L (
   input  logic CLK,
   input  logic ENA,
@@ -8,7 +8,7 @@ module ICGx1_ASAP7_75t_L (
 
   logic enable_latched;
 
-  // Transparent while CLK is low, so the enable cannot change during the high phase
+  // Enable latch, open while CLK is low
   always_latch begin
     if (!CLK) begin
       enable_latched = ENA | SE;

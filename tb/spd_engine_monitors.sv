@@ -1,6 +1,4 @@
-// Assertions on lane internals, bound into every spd_lane of the RTL. The netlists keep no
-// lane hierarchy, and the sign-off's bench may not reach inside the design, so this file is
-// built only beside the RTL and the top-level testbench.
+// Lane assertions for RTL simulation
 module spd_engine_lane_monitor (
   input logic        clk,
   input logic        rst,
@@ -25,11 +23,11 @@ module spd_engine_lane_monitor (
     where = $sformatf("%m");
   end
 
-  // Sampled mid-cycle, on the values that the next rising edge takes
+  // Checks at the falling edge
   always @(negedge clk) begin
 
-    // Configuration copies: equal to the front end's registers from the first cycle after
-    // reset, and at most one cycle behind a register write
+    // Lane copies equal the front end's registers from the first cycle after reset, and lag
+    // a register write by at most one cycle
     if (rst === 1'b0 && config_copy !== config_source && !(running && config_copy === source_before)) begin
       $fatal(1, "copy %h of WSHIFT, MSHIFT, CSHIFT, LOCKOUT differs from the front end's %h%s",
              config_copy, config_source, running ? "" : " in the first cycle after reset");
@@ -38,8 +36,8 @@ module spd_engine_lane_monitor (
     running = (rst === 1'b0);
     cycles_checked += longint'(running);
 
-    // History writes: only the row of a channel that was enabled in its last slot. A row's
-    // write-back always comes before its next slot, which is a frame later.
+    // History writes only to rows of channels that were enabled in their last slot. A row's
+    // write-back always comes before its next slot, a frame later.
     if (slot_valid === 1'b1) begin
       row_enabled[slot_row] = (slot_enable === 1'b1);
     end
@@ -59,6 +57,7 @@ module spd_engine_lane_monitor (
 
 endmodule
 
+// Bound in the RTL only, since the netlists keep no lane hierarchy
 bind spd_lane spd_engine_lane_monitor lane_monitor (
   .clk           (clk),
   .rst           (rst),

@@ -1,6 +1,6 @@
 `timescale 1ns/1ps
 
-// Scan flush of the stitched netlist: a random pattern through every chain at 100 MHz with scan_en high
+// Scan flush testbench of the stitched netlist
 module spd_engine_scan_tb;
 
   localparam real PERIOD_NS = 10.0;
@@ -45,7 +45,7 @@ module spd_engine_scan_tb;
 
   always #(PERIOD_NS / 2.0) clk = !clk;
 
-  // Chain table from the netlist: flops and inverting stages of each chain
+  // Chain table
   int length [CHAINS];
   int inversions [CHAINS];
   int compared [CHAINS];
@@ -99,8 +99,8 @@ module spd_engine_scan_tb;
       $finish;
     end
 
-    // Drive at the falling edge, sample a quarter period later: the bit driven in
-    // cycle m leaves chain i in cycle m + length, inverted once a stage
+    // Drive at the falling edge and sample a quarter period later. The bit driven in
+    // cycle m leaves chain i in cycle m + length, inverted once for each inverting stage.
     for (int cycle = 0; cycle < cycles; cycle++) begin
       @(negedge clk);
       noise = next_noise(noise);

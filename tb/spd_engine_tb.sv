@@ -1,6 +1,6 @@
 `timescale 1ns/1ps
 
-// Top-level testbench of the spike-detection engine: one scenario a run, checked against the model's cases
+// Top-level testbench of the spike-detection engine
 module spd_engine_tb;
 
   // Sizes of the case files
@@ -34,12 +34,12 @@ module spd_engine_tb;
   localparam int PARSE_PACKET = 2;
   localparam int PARSE_TAIL = 3;
 
-  // Parser results for one accepted beat
+  // Parser results
   localparam int BEAT_SAMPLE = 1;
   localparam int BEAT_DROPPED = 2;
   localparam int BEAT_PACKET = 3;
 
-  // Timing figures of the specification
+  // Timing limits
   localparam int FRAME_CYCLES_LIMIT = 256;
   localparam int COV_FRAME_CYCLES_LIMIT = 512;
   localparam int EVENT_LATENCY_LIMIT = 21;
@@ -126,9 +126,10 @@ module spd_engine_tb;
   int segment_after_reset_offset = 0;
   longint cycle_limit = 100000;
 
-  // Shared state: the driver writes at falling edges, the monitor at rising edges. Every
-  // variable starts from its declaration: Verilator folds a constant that a process assigned
-  // itself into later reads across its waits, even where another process wrote in between.
+  // Shared state. The driver writes at falling edges and the monitor at rising edges. Every
+  // variable is initialised in its declaration, because Verilator folds a constant that a
+  // process assigned itself into later reads across its waits, even where another process
+  // wrote in between.
   bit started = 1'b0;
   bit finished = 1'b0;
   longint cycle = 0;
@@ -162,7 +163,7 @@ module spd_engine_tb;
   logic previous_m_user = 1'b0;
   logic previous_m_last = 1'b0;
 
-  // Input stream as the design has accepted it
+  // Accepted input stream
   parse_t accepted_parse = '{state: PARSE_BETWEEN, beat: 0, packet_length: 0, header: 32'd0, payload: 32'd0};
   int frames_started = 0;
   int frame_number = 0;
@@ -182,7 +183,7 @@ module spd_engine_tb;
   int beats_dropped = 0;
   longint beat_cycle [int];
 
-  // Covariance reads against their responses on m_axis
+  // Covariance read tracking
   int cov_reads_accepted = 0;
   int cov_responses_sent = 0;
   int cov_response_offered = 0;
@@ -211,7 +212,7 @@ module spd_engine_tb;
   // Idle data pattern
   logic [31:0] noise_state = 32'd1;
 
-  // Clock from +period_ns, split into whole picoseconds
+  // Clock from +period_ns
   initial begin : clock_generator
     real high_ns;
     real low_ns;
@@ -265,7 +266,7 @@ module spd_engine_tb;
     return $sformatf("covariance response word, tlast %b", last);
   endfunction
 
-  // Run settings from the scenario name
+  // Scenario settings
   task automatic select_scenario();
     case (test_name)
       "workload", "quarter": begin
@@ -298,7 +299,7 @@ module spd_engine_tb;
     endcase
   endtask
 
-  // Input stream parser of the specification: frames, packets, malformed input
+  // Input stream parser
   function automatic int parse_beat(inout parse_t parse, input logic user, input logic last,
                                     output int beat_index, output bit frame_start,
                                     output bit frame_end, output bit packet_end);
@@ -392,7 +393,7 @@ module spd_engine_tb;
     $readmemh(stim_path, stim);
     $readmemh(expect_path, expect_word);
 
-    // Stimulus: length, resets, cycle estimate, mid-frame resets
+    // Stimulus scan
     stim_count = -1;
     stim_resets = 0;
     cycle_estimate = 0;
@@ -412,7 +413,7 @@ module spd_engine_tb;
           end
         end
         KIND_RESET: begin
-          // Output stalled from the start of the cut frame, so that its events queue up
+          // Stall the output from the start of the cut frame, so its events queue up
           if (i > 0 && parse.state != PARSE_BETWEEN && parse.state != PARSE_PACKET && test_name == "reset") begin
             for (int j = i - 1; j > last_reset && j >= frame_start_index && j >= i - RESET_STALL_BEATS; j--) begin
               stall_before_reset[j] = 1'b1;
@@ -439,7 +440,7 @@ module spd_engine_tb;
       fatal_error("stimulus does not start with a reset command");
     end
 
-    // Expected list: segments between reset markers
+    // Expected list segments
     segment = 0;
     expect_markers = 0;
     segment_first[0] = 0;
@@ -488,7 +489,7 @@ module spd_engine_tb;
              segment_total, cycle_limit);
   endtask
 
-  // Comparison of one m_axis beat with the expected list
+  // Output beat compare
   task automatic compare_output(input logic [63:0] data, input logic user, input logic last);
     int index;
     logic [71:0] expected;
@@ -518,10 +519,11 @@ module spd_engine_tb;
     segment_received[current_segment]++;
   endtask
 
-  // Frame and packet tracking of accepted beats
-  // A frame's first beat can be accepted into the input buffer while a one-beat packet
-  // before it is held for the idle engine, or while a short frame's padding runs, so a frame
-  // is timed only when it follows a complete frame with nothing between
+  // Frame and packet tracking
+
+  // Time a frame only when it follows a complete frame with nothing between. Otherwise its
+  // first beat can be accepted while a packet before it waits for the idle engine, or while
+  // a short frame's padding runs.
   task automatic start_frame();
     bit follows;
     follows = frames_started > 0 && frame_complete && back_to_back_clean;
@@ -654,7 +656,7 @@ module spd_engine_tb;
     beats_after_read = 0;
   endtask
 
-  // Latency of one event from its completing beat
+  // Event latency
   task automatic measure_event(input logic [63:0] data);
     int channel;
     int frame;
@@ -681,7 +683,7 @@ module spd_engine_tb;
     end
   endtask
 
-  // Monitor: every rising edge, on the values just before it
+  // Monitor at the rising edge
   always @(posedge clk) begin : monitor
     bit low;
     bit first_low;
@@ -699,7 +701,7 @@ module spd_engine_tb;
       m_fire = (m_axis_tvalid === 1'b1) && (m_axis_tready === 1'b1);
 
       if (judging) begin
-        // Unknown values once reset has acted
+        // Unknown values
         if ($isunknown(s_axis_tready)) begin
           report_error($sformatf("s_axis_tready is %b", s_axis_tready));
         end
@@ -711,7 +713,7 @@ module spd_engine_tb;
                                  m_axis_tdata, m_axis_tuser, m_axis_tlast));
         end
 
-        // Reset and clear sequence: no handshake offered
+        // No handshake in reset and clear
         if (since_low >= 1 && since_low <= CLEAR_CYCLES) begin
           if (s_axis_tready !== 1'b0) begin
             report_error($sformatf("s_axis_tready=%b %0d cycles after an edge with rst_n low (must be 0 while rst_n is low and for %0d cycles after)%s",
@@ -740,7 +742,7 @@ module spd_engine_tb;
           end
         end
 
-        // Covariance response on m_axis, numbered in the order of the reads
+        // Covariance responses in read order
         if (m_axis_tvalid === 1'b1 && m_axis_tuser === 1'b1) begin
           cov_response_offered = cov_responses_sent + 1;
         end
@@ -758,7 +760,7 @@ module spd_engine_tb;
             report_error("s_axis handshake while rst_n is low");
           end else begin
             // A frame's first beat after a covariance read waits in the input buffer until
-            // the row has been read, so no further beat is taken before the response
+            // the row has been read, so no further beat may be taken before the response
             if (cov_response_offered < cov_reads_accepted) begin
               beats_after_read++;
               if (beats_after_read == beats_after_read_limit) begin
@@ -843,7 +845,7 @@ module spd_engine_tb;
     end
   end
 
-  // Handshake outputs come from registers: they change only at rising edges
+  // Handshake outputs change only at rising edges
   always @(s_axis_tready or m_axis_tvalid) begin
     if (started && judging && !finished && clk === 1'b0) begin
       report_error($sformatf("s_axis_tready or m_axis_tvalid changed while clk is low (combinational path from an input): s_axis_tready=%b m_axis_tvalid=%b",
@@ -863,7 +865,7 @@ module spd_engine_tb;
       end else begin
         case (ready_mode)
           READY_BACKPRESSURE: begin
-            // Whole-frame stalls alternate with random and open stretches
+            // Stalled, random and open phases
             if (ready_phase_left == 0) begin
               ready_phase_kind = (ready_phase_kind + 1) % 3;
               case (ready_phase_kind)
@@ -911,7 +913,7 @@ module spd_engine_tb;
     end
   end
 
-  // Stimulus driver: every change at a falling edge
+  // Stimulus driver
   function automatic logic [31:0] next_noise();
     noise_state ^= noise_state << 13;
     noise_state ^= noise_state >> 17;
@@ -987,13 +989,13 @@ module spd_engine_tb;
     reset_number = number;
     offered = 1'b0;
     if (number == 0) begin
-      // Power-up: rst_n is low from time 0
+      // Power-up reset
       drive_idle_inputs();
       rst_n = 1'b0;
       driver_state = "holding the first reset";
       wait_cycles(hold, 1'b1);
     end else begin
-      // A beat meets s_axis_tready at the edge that samples rst_n low
+      // Offer a beat at the edge that samples rst_n low
       drive_idle_inputs();
       driver_state = $sformatf("waiting for s_axis_tready to offer a beat with reset %0d", number);
       waited = 0;
@@ -1184,7 +1186,7 @@ module spd_engine_tb;
         KIND_RESET: begin
           apply_reset(i, resets_applied);
           resets_applied++;
-          // The next beat is offered during the clear sequence, to meet the first ready cycle
+          // Offer the next beat during the clear sequence, to meet the first ready cycle
           if (!(i + 1 < stim_count && stim[i + 1][51:48] == KIND_BEAT && stim[i + 1][47:40] == 8'd0)) begin
             wait_ready_after_reset(i);
           end

@@ -1,6 +1,6 @@
 `timescale 1ns/1ps
 
-// Four-state reset bench of the spike-detection engine: after reset no control output is X or Z
+// Four-state reset testbench of the engine
 module spd_engine_x_tb;
 
   localparam real PERIOD_NS = 0.909;
@@ -11,7 +11,7 @@ module spd_engine_x_tb;
   localparam int DRAIN_CYCLES = 400;
   localparam int REPORT_LIMIT = 10;
 
-  // Case file kinds, as in the specification's section Test case files
+  // Case file kinds
   localparam logic [3:0] KIND_BEAT = 4'd0;
   localparam logic [3:0] KIND_RESET = 4'd1;
   localparam logic [3:0] KIND_IDLE = 4'd2;
@@ -78,8 +78,8 @@ module spd_engine_x_tb;
   int quiet_cycles = 0;
   int error_count = 0;
 
-  // The reduction XOR is X when any bit is X or Z. Icarus gives $isunknown of a
-  // concatenation as 1 whatever its bits, so it is not used here.
+  // Use a reduction XOR, which is X when any bit is X or Z. Icarus returns 1 for
+  // $isunknown of a concatenation whatever its bits.
   function automatic bit unknown_control();
     if ((^{s_axis_tready, m_axis_tvalid, scan_out}) === 1'bx) begin
       return 1'b1;
@@ -90,7 +90,7 @@ module spd_engine_x_tb;
     return 1'b0;
   endfunction
 
-  // Outputs come from registers, so they are settled at the falling edge
+  // Unknown check at the falling edge
   always @(negedge clk) begin
     cycle++;
     if (checking) begin
@@ -105,7 +105,7 @@ module spd_engine_x_tb;
     end
   end
 
-  // m_axis beats against the start of the expected list
+  // Output prefix compare
   always @(posedge clk) begin
     if (checking && m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1) begin
       beat_count++;
@@ -135,7 +135,7 @@ module spd_engine_x_tb;
     repeat (count) @(negedge clk);
   endtask
 
-  // tready changes only at rising edges, so its value at the falling edge decides the next handshake
+  // One s_axis beat
   task automatic offer_beat(input logic [63:0] word);
     s_axis_tdata = word[31:0];
     s_axis_tuser = word[32];
