@@ -145,10 +145,9 @@ foreach inst $trunk {
   $inst swapMaster [[ord::get_db] findMaster $trunk_buffer]
 }
 
-# The builder splits the gates' region until a leaf has at most 15 gates: four levels
-# under the root for 177 gates and registers. The level just above the leaf buffers
-# only doubles and adds 40 ps (gated mean 320 ps at SS with it); without it each buffer
-# above drives four leaf buffers, as in final-01.
+# The four buffers above the leaf buffers stay: removed, they left the root to drive
+# 16 leaf buffers over 280 um of wire, and lane 1's gates saw their clock 76 ps after
+# the earliest gate in final-07's extraction.
 proc drives_only_tree {inst} {
   foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
     if {[$iterm getIoType] eq "INPUT" && ![string match clkbuf_* [[$iterm getInst] getName]]} {
@@ -158,37 +157,8 @@ proc drives_only_tree {inst} {
   return 1
 }
 
-set leaf_parents {}
-foreach inst $trunk {
-  if {![drives_only_tree $inst]} {
-    continue
-  }
-  set children_are_leaves 1
-  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-    if {[$iterm getIoType] eq "INPUT" && [drives_only_tree [$iterm getInst]]} {
-      set children_are_leaves 0
-    }
-  }
-  set driver_is_buffer 0
-  foreach iterm [[[$inst findITerm A] getNet] getITerms] {
-    if {[$iterm isOutputSignal] && [string match clkbuf_* [[$iterm getInst] getName]]} {
-      set driver_is_buffer 1
-    }
-  }
-  if {$children_are_leaves && $driver_is_buffer} {
-    lappend leaf_parents [get_cells [$inst getName]]
-  }
-}
-set tree_count [llength [get_cells -quiet clkbuf_*]]
-if {[llength $leaf_parents] > 0} {
-  remove_buffers {*}$leaf_parents
-}
-if {$tree_count - [llength [get_cells -quiet clkbuf_*]] != [llength $leaf_parents]} {
-  error "cts: removed [expr {$tree_count - [llength [get_cells -quiet clkbuf_*]]}] clock buffers, expected [llength $leaf_parents]"
-}
-# The root drives two buffers that each drive two more: the first level only doubles,
-# as the level above the leaf buffers did. Without it the root drives the four quadrant
-# buffers itself on the trunk rule's wide wires.
+# The root drives two buffers that each drive two more: the first level only doubles.
+# Without it the root drives the four quadrant buffers itself.
 set root_net [[$block findBTerm clk] getNet]
 set root ""
 foreach iterm [$root_net getITerms] {
@@ -211,7 +181,7 @@ if {$tree_count - [llength [get_cells -quiet clkbuf_*]] != [llength $first_level
   error "cts: removed [expr {$tree_count - [llength [get_cells -quiet clkbuf_*]]}] clock buffers, expected [llength $first_level]"
 }
 set trunk [tree_buffers_from [[$block findBTerm clk] getNet]]
-puts "buffers above the gates: [llength $trunk], [llength $leaf_parents] removed above the leaf buffers, [llength $first_level] under the root"
+puts "buffers above the gates: [llength $trunk], [llength $first_level] removed under the root"
 
 # Leaf buffers move to the centre of their registers: the builder left lane 0's stage 2
 # leaf buffer at one end of 15 registers over 55 um (final-02: 73.1 ps at TT at the far one)
