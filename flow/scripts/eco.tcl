@@ -264,6 +264,42 @@ foreach inst [$block getInsts] {
 }
 puts "tree buffers feeding the gates resized to $gate_feed_buffer: $feed_count"
 
+# Data nets near the slew limit: a buffer that drives one takes a size of about 1.5 times
+# its drive, which keeps the net's pins. In final-08 a 57-load net on a BUFx10 came out of
+# routing at 321.9 ps against 320 ps, and the next two at 313.4 and 298.6 ps.
+set slew_ceiling 300.0
+set stronger {BUFx2 BUFx4 BUFx3 BUFx5 BUFx4 BUFx6f BUFx4f BUFx6f BUFx5 BUFx8 BUFx6f BUFx10
+  BUFx8 BUFx12f BUFx10 BUFx16f BUFx12 BUFx16f BUFx12f BUFx24 BUFx16f BUFx24}
+set slew_count 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] eq "CLOCK"} {
+    continue
+  }
+  set driver [net_driver $net]
+  if {$driver eq ""} {
+    continue
+  }
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      set worst [expr {max($worst, [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max])}]
+    }
+  }
+  if {$worst <= $slew_ceiling} {
+    continue
+  }
+  set master [[$driver getMaster] getName]
+  if {![regexp {^(BUFx[0-9a-z]+)_ASAP7_75t_(L|SL|R)$} $master line size vt] || ![dict exists $stronger $size]} {
+    puts [format "slew %.1f ps on %s: driver %s not resized" $worst [$net getName] $master]
+    continue
+  }
+  set bigger [dict get $stronger $size]_ASAP7_75t_$vt
+  $driver swapMaster [[ord::get_db] findMaster $bigger]
+  puts [format "slew %.1f ps on %s: %s to %s" $worst [$net getName] $master $bigger]
+  incr slew_count
+}
+puts "drivers resized for slew over $slew_ceiling ps: $slew_count"
+
 # One tie cell a load: the scan swap's tie-low drives 41 pins across the die (2.8 ns edges)
 foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
   set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
