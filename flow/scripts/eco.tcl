@@ -264,10 +264,13 @@ foreach inst [$block getInsts] {
 }
 puts "tree buffers feeding the gates resized to $gate_feed_buffer: $feed_count"
 
-# Data nets near the slew limit: a buffer that drives one takes a size of about 1.5 times
+# Data nets over the slew limit: a buffer that drives one takes a size of about 1.5 times
 # its drive, which keeps the net's pins. In final-08 a 57-load net on a BUFx10 came out of
-# routing at 321.9 ps against 320 ps, and the next two at 313.4 and 298.6 ps.
-set slew_ceiling 300.0
+# routing at 321.9 ps against 320 ps. Only nets over the limit are resized, because the
+# net is routed again and its new wire sets the far pins' edge as much as the driver
+# does: with a ceiling of 300 ps, that net came to 304.3 ps, and the two others resized
+# with it went from 307.4 to 341.5 ps and from 314.2 to 326.4 ps.
+set slew_ceiling 320.0
 set stronger {BUFx2 BUFx4 BUFx3 BUFx5 BUFx4 BUFx6f BUFx4f BUFx6f BUFx5 BUFx8 BUFx6f BUFx10
   BUFx8 BUFx12f BUFx10 BUFx16f BUFx12 BUFx16f BUFx12f BUFx24 BUFx16f BUFx24}
 set slew_count 0
