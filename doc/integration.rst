@@ -8,13 +8,10 @@ reset, the probe-hub stream on the west edge, the event stream on the east edge 
 test ports on the south edge. Signals are routed on M1 to M7 inside the block, and the
 supplies come in on M9.
 
-The figures below come from the run eco-03, the ECO stage of commit 2db8e1f applied to
-the final database of the run final-04 (RTL of commit 33506a6), in
-``build/flow/h_eco_ndr``. Its full sign-off gives SIGNOFF PASS. The RTL has changed
-since (see the README), and the changed RTL has no routed database yet, so these notes
-describe the eco-03 block. Each table names the run that made its figures: the sign-off
-of that database, the project's own checks on it, or the hand-off build (``make views``)
-from it.
+The figures below come from the run final-08, ``make signoff`` of commit 41fcb33 in a
+clean clone, in ``build/flow/eco``. Its whole sign-off gives SIGNOFF PASS, and every step of ``make signoff`` passes. Each table names
+the run that made its figures: the sign-off of that database, the project's own checks on
+it, or the hand-off build (``make handoff``) from it.
 
 Views
 =====
@@ -102,19 +99,19 @@ with the late derate of 5% and the SDC's driver (BUFx4) on the pin, by
 ======  =========  =========  ==========  =========  ==================================
 corner  mean       minimum    maximum     limit      run
 ======  =========  =========  ==========  =========  ==================================
-SS      281.0 ps   241.5 ps   348.4 ps    350 ps     eco-03, project check
-FF      179.2 ps   151.3 ps   231.5 ps    none       eco-03, project check
+SS      263.4 ps   233.7 ps   317.8 ps    350 ps     final-08, project check
+FF      167.5 ps   146.4 ps   212.9 ps    none       final-08, project check
 ======  =========  =========  ==========  =========  ==================================
 
-The minimum is the clock pin of lane 0's covariance memory, and the maximum one of lane
-1's product registers. The port budgets count from the mean, which is what the
+The minimum is the clock pin of one of lane 1's history memories, and the maximum one of
+lane 0's covariance product registers. The port budgets count from the mean, which is what the
 neighbours balance to.
 
 ============================================  ========  =======  ==================
 figure                                        value     limit    run
 ============================================  ========  =======  ==================
-skew of the port registers at SS              22.3 ps   45.5 ps  eco-03, sign-off
-worst clock pin slew at TT                    44.9 ps   60 ps    eco-03, sign-off
+skew of the port registers at SS              38.1 ps   45.5 ps  final-08, sign-off
+worst clock pin slew at TT                    53.6 ps   60 ps    final-08, sign-off
 ============================================  ========  =======  ==================
 
 The timing models carry the tree as ``min_clock_tree_path`` and ``max_clock_tree_path``
@@ -124,8 +121,8 @@ derates:
 ======  ======================  ======================  ==============================
 corner  min_clock_tree_path     max_clock_tree_path     run
 ======  ======================  ======================  ==============================
-SS      196.3 ps                306.6 ps                hand-off of eco-03
-FF      129.7 ps                211.4 ps                hand-off of eco-03
+SS      191.3 ps                280.7 ps                hand-off of final-08
+FF      125.1 ps                194.2 ps                hand-off of final-08
 ======  ======================  ======================  ==============================
 
 These are smaller than the table above by the driver's delay (about 26 ps at SS) and the
@@ -160,13 +157,13 @@ derates, against the sign-off of the same database:
 =====  ======  ============  ==========  ==================  =================
 mode   corner  setup         hold        sign-off setup      sign-off hold
 =====  ======  ============  ==========  ==================  =================
-func   SS      +7.2 ps       +23.5 ps    +7.2 ps             +23.5 ps
-func   FF      +205.1 ps     +6.7 ps     +205.1 ps           +6.7 ps
-shift  SS      +5,474.3 ps   +23.5 ps    +6,560.0 ps         +23.5 ps
-shift  FF      +6,001.6 ps   +6.7 ps     +6,726.1 ps         +6.7 ps
+func   SS      +10.1 ps      +31.2 ps    +10.1 ps            +31.2 ps
+func   FF      +189.9 ps     +8.7 ps     +189.9 ps           +8.7 ps
+shift  SS      +4,931.4 ps   +31.2 ps    +6,537.9 ps         +31.2 ps
+shift  FF      +5,695.2 ps   +8.7 ps     +6,710.9 ps         +8.7 ps
 =====  ======  ============  ==========  ==================  =================
 
-The hand-off figures are from the hand-off views of eco-03 and the sign-off figures
+The hand-off figures are from the hand-off views of final-08 and the sign-off figures
 from its sign-off. The functional figures agree. In shift the hand-off reports add the
 paths that the sign-off's figures do not show: ``scan_en`` to the ICGs (the setup
 figures).
@@ -191,10 +188,10 @@ output loads and the derates. The models therefore:
 that corner under the same conditions, computed in the same process from the database
 and its parasitics: each output's arrival at its SDC load, and for each input the worst
 of arrival, capture latency and setup or hold time over its endpoints. The views of
-eco-03 agree within 0.05 ps, against a tolerance of 1 ps.
+final-08 agree within 0.05 ps, against a tolerance of 1 ps.
 
 The arcs count from the edge at the ``clk`` pin, so they include the block's insertion
-delay. An input must hold for up to 140 ps at SS (111 ps at FF) after the edge reaches
+delay. An input must hold for up to 122 ps at SS (103 ps at FF) after the edge reaches
 the pin, which a neighbour whose registers are clocked with this block's, one insertion
 delay after the pin, meets by construction.
 
@@ -227,7 +224,8 @@ sequence is in the specification, section Reset.
 Scan
 ====
 
-Every flop is an SDFH scan flop, 10,883 of them in eight chains stitched by placement.
+Every flop is an SDFH scan flop, 10,894 of them in eight chains. The chains are stitched
+by placement and stitched again by leaf cluster after the clock tree.
 Shift runs at 100 MHz with ``scan_en`` at 1, and capture at the functional clock with
 ``scan_en`` at 0. ``scan_en`` is also the test enable of every ICG, so every gated
 register is clocked in shift.
@@ -239,14 +237,13 @@ odd number:
 =======================  =======  ==========================  ==========================
 chains                   flops    scan_out against scan_in    run
 =======================  =======  ==========================  ==========================
-0, 1, 3, 4, 6            1,360    same polarity               eco-03, project check
-2, 5, 7                  1,361    inverted                    eco-03, project check
+1, 2, 3, 5, 6, 7         1,362    same polarity               final-08, project check
+0, 4                     1,361    inverted                    final-08, project check
 =======================  =======  ==========================  ==========================
 
-``make check-scan`` flushed 256 bits through every chain of eco-03's netlist, which is
-the hand-off netlist, at 100 MHz with no mismatch. From the next layout on, the chains
-are stitched again by leaf cluster after the clock tree, so their lengths will change.
-The ATPG tool reads each flop's polarity from the netlist.
+``make check-scan`` flushed 256 bits through every chain of final-08's netlist, which is
+the hand-off netlist, at 100 MHz with no mismatch. The ATPG tool reads each flop's
+polarity from the netlist.
 
 Power
 =====
@@ -258,9 +255,9 @@ frame every Nth, quarter load has 128 channels enabled, and idle has no frames.
 =======  ===========  ===========  ================  =======================  ==========
 load     total        memories     standard cells    share of full load       run
 =======  ===========  ===========  ================  =======================  ==========
-full     50.61 mW     27.05 mW     23.56 mW          100%                     eco-03
-quarter  28.60 mW     19.21 mW     9.39 mW           39.88% (limit 40%)       eco-03
-idle     18.22 mW     16.57 mW     1.65 mW           7.00% (limit 15%)        eco-03
+full     49.78 mW     27.05 mW     22.72 mW          100%                     final-08
+quarter  27.46 mW     19.21 mW     8.26 mW           36.34% (limit 40%)       final-08
+idle     18.09 mW     16.57 mW     1.52 mW           6.69% (limit 15%)        final-08
 =======  ===========  ===========  ================  =======================  ==========
 
 The limits apply to standard-cell power. The memories' share is what their typical-only
@@ -287,14 +284,14 @@ VSS    6.62 + 21.6 k um, k = 0 to 11         12
 ======  ===================  =======  ==========================
 rail    static drop          limit    run
 ======  ===================  =======  ==========================
-VDD     0.83% (5.8 mV)       2%       eco-03, sign-off
-VSS     1.03% (7.2 mV)       2%       eco-03, sign-off
+VDD     0.52% (3.65 mV)      2%       final-08, sign-off
+VSS     0.53% (3.74 mV)      2%       final-08, sign-off
 ======  ===================  =======  ==========================
 
 The sign-off feeds each net ideally over the whole length of its twelve M9 straps. The
 parent must therefore connect every strap, and its own drop down to the M9 pins adds to
-the block's. Since the limit of 2% covers both levels, the parent has 0.97% left on VSS
-and 1.17% on VDD. Fed at points instead, for example from bumps above a few straps, the
+the block's. Since the limit of 2% covers both levels, the parent has 1.47% left on VSS
+and 1.48% on VDD. Fed at points instead, for example from bumps above a few straps, the
 block's own drop would be higher than these figures.
 
 Estimates

@@ -132,8 +132,13 @@ block's. Port budgets count from the mean clock arrival at the registers.
 
 The tree is built at SS in three parts. An H-tree of BUFx24 buffers, on a rule of five
 times the minimum width on M5 and M6, takes the clock from the pin to the gates. The root
-drives four quadrant buffers, and these drive the 16 buffers that each feed 8 to 10
-gates. Below each gate, one BUFx24 at the centre of the gate's cluster buffers drives
+drives four quadrant buffers, and these drive the 16 buffers that each feed 6 to 18
+gates. The flow estimates every clock wire at the minimum width's resistance (the mean
+of M5 and M6, 15.6 ohm/um), since the kit's extraction rules hold one width a layer and
+read the wide rule's wires at that resistance too. With a fifth of it, as the width would
+give, the tree stage of final-07 read the gates' clock pins 22 ps apart where extraction
+read 76 ps, and a root that drove all 16 leaf buffers looked faster than one with the
+quadrant level (run record final-08). Below each gate, one BUFx24 at the centre of the gate's cluster buffers drives
 them, so every gated register sees the same two levels under its gate. Cluster buffers
 more than 40 um from that centre hang on a second BUFx24 beside the first, since a long
 branch from a shared buffer is what set the latest registers in the first layouts. A
@@ -173,6 +178,9 @@ hold (``cts_repair``, global route)   15 ps     extraction took 10 ps from globa
 slew and capacitance (global route)   10%       extraction read up to 8% above global route
                                                 (final-03: 346.7 ps on pins that global route
                                                 had put under 320 ps)
+data slew (ECO)                       300 ps    a net over it gets a buffer of about 1.5 times
+                                                the drive; routing took a 57-load net past
+                                                the 320 ps limit (final-08: 321.9 ps at FF)
 fanout (repair_design)                none      see below
 ====================================  ========  ==============================================
 

@@ -22,3 +22,7 @@ final-07-eco1,eco,-58.1,-928.0,-69.1,0,,26836,,ECO of f9fec9e on final-07; late 
 final-07-eco2,eco,-58.0,-974.1,-7.1,0,,,,ECO of 514eb75; new nets without parasitics; 183 ps hold buffer on a setup path; arrival 371.8 ps; stopped
 final-07-eco3,eco,-13.5,-42.8,-7.3,0,,,,ECO of 3e4c944; placement estimate for new nets; 14 copies loading three gates; arrival 371.7 ps; stopped
 final-07-eco4,eco,3.8,0.0,-5.1,0,,,,ECO of b5b800f; one copy a driver; hold setup margin 40; insertion delay 354.0 ps at SS (limit 350); hold row_2 to history lane 1
+final-08,final,-2.2,-4.0,1.7,0,0,26796,,RTL 73f7cfc flow bf04c34 (trunk kept above the leaf buffers; clock wires estimated at minimum width); make signoff at 8 threads in a clean clone; grt met in 1 round (+6.9 / +14.9); latest clock arrival 342.7 ps
+final-08-eco1,eco,10.6,0.0,8.7,0,0,26797,121089,ECO of bf04c34 on final-08; insertion delay 317.8 ps at SS; SIGNOFF FAIL on electrical alone (6 pins of one 57-load net at 321.9 ps at FF)
+final-08-eco2,eco,-1.6,-1.6,8.7,0,,,,ECO of e087a11 on final-08; three drivers resized for slew over 300 ps; two rerouted nets at 341.5 and 326.4 ps; stopped before sign-off
+final-08-eco3,eco,10.1,0.0,8.7,0,0,26797,121089,ECO of 41fcb33 on final-08; one driver resized (net over 320 ps); insertion delay 317.8 ps at SS; make signoff PASS; SIGNOFF PASS 27 checks

@@ -10,58 +10,49 @@ on a 64-bit AXI4-Stream output. Every Nth frame a covariance unit updates each c
 covariance with its next seven neighbours, which firmware reads back. One clock, 1.1 GHz
 (909 ps) at SS; eight kit SRAM macros; full scan.
 
-![routed block](runs/eco-03.png)
+![routed block](runs/final-08.png)
 
-**State.** The hand-off database is eco-03: the incremental ECO stage of commit 2db8e1f
-run on the final database of final-04 (RTL of 33506a6, flow of 63d3ca1), in
-`build/flow/h_eco_ndr`. Its whole sign-off, run from a tree of 2db8e1f whose `rtl/` was
-33506a6's, ends in **SIGNOFF PASS** with 27 checks passing, and every project check passes
-on it (`runs/eco-03.rst`). The figures below come from that run unless a row names another.
-
-The block at HEAD is **not signed off**. The RTL has changed since freeze (the lanes'
-registered window select and `next_cov`, and three quarter-load fixes), and the chains are
-stitched again after the clock tree. `make signoff` of that design in a clean clone
-(final-07, `runs/final-07.rst`) reached a routed database with 0 router markers; after the
-ECO stage of commit b5b800f, setup is met (+3.8 ps at SS) and two items are not: hold at
-FF (-5.1 ps, lane 1's `row_2` to `history`) and insertion delay (354.0 ps at SS against
-350 ps). Both come from lane 1's late clock clusters. Its whole sign-off reads SIGNOFF
-FAIL with 26 classes passing and one failing (`slack`, that hold miss); every other
-project step passes.
+**State.** The hand-off database is final-08: `make signoff` at commit 41fcb33 in a clean
+clone with an empty HOME, in `build/flow/eco`. Its whole sign-off ends in **SIGNOFF PASS (27 checks pass; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record)**,
+and every project step of `make signoff` passes (`runs/final-08.rst`). The stages up to the
+final database were built from an empty `build/` at bf04c34 and reused by their content
+stamps at 41fcb33, whose changes touch only the ECO stage. The figures below come from that
+run unless a row names another.
 
 **RTL freeze.** The outline was frozen at commit `33506a6` (13,595 um2 of standard cells
 and 11,204 um2 of memories at 54%, core 263.25 x 175.50 um, die 266.49 x 177.66 um) and is
 now fixed in the floorplan's settings. Later RTL changes, each with its report as the
 reason: commit 5c19a21 (final-04's worst path, `runs/final-04-paths.txt`) and 73f7cfc
-(quarter load, `runs/power-02.rst`). HEAD's RTL synthesises to 112,567 cells and fills
-53.4% of the frozen outline at the floorplan.
+(quarter load, `runs/power-02.rst`). The RTL synthesises to 112,567 cells and fills 53.4%
+of the frozen outline at the floorplan.
 
 ## Targets and results
 
-| target | limit | measured (eco-03) | run | state |
+| target | limit | measured (final-08) | run | state |
 |---|---|---|---|---|
-| setup at SS, 0.63 V, 100 C | WNS >= 0 at 909 ps | +7.2 ps | sign-off `slack` | closed on eco-03 |
-| hold at FF | WNS >= 0 | +6.7 ps | sign-off `slack` | closed on eco-03 |
-| setup and hold, scan shift | WNS >= 0 at 10 ns | setup +6,560 ps; hold +23.5 ps at SS, +6.7 ps at FF | sign-off `slack` | closed on eco-03 |
+| setup at SS, 0.63 V, 100 C | WNS >= 0 at 909 ps | +10.1 ps | sign-off `slack` | closed |
+| hold at FF | WNS >= 0 | +8.7 ps | sign-off `slack` | closed |
+| setup and hold, scan shift | WNS >= 0 at 10 ns | setup +6,537.9 ps; hold +31.2 ps at SS, +8.7 ps at FF | sign-off `slack` | closed |
 | clock uncertainty, derates | 27 ps setup, 8 ps hold, 5% OCV | in `flow/sdc/spd_engine.sdc`; sign-off `sdc` passes | sign-off | closed |
-| port budgets and port skew | 360 ps west, 430 ps east; skew at most 45.5 ps | output setup and hold pass; port skew 22.3 ps at SS | sign-off `clocks` | closed on eco-03 |
-| clock insertion delay | <= 350 ps at SS | mean 281.0 ps, maximum 348.4 ps; at FF 179.2 / 231.5 ps | `make check-insertion` on the extracted SPEF | closed on eco-03, 1.6 ps margin |
-| clock pin slew | <= 60 ps at TT | 44.9 ps worst; 0 of 10,883 pins over | sign-off `clocks` | closed on eco-03 |
-| standard-cell power, idle / full | <= 15% | 7.00% (1.65 of 23.56 mW) | `make check-power`, `runs/eco-03-power.txt` | closed on eco-03 |
-| standard-cell power, quarter / full | <= 40% | 39.88% (9.39 of 23.56 mW) | `make check-power` | closed on eco-03, 0.12 points margin |
-| flops behind an ICG | >= 90% | 99.92% (10,874 of 10,883) | `make check-gating` | closed on eco-03 |
-| SLVT share of cells | <= 25% | 14.11% (17,752 of 125,822) | `make check-vt` | closed on eco-03 |
-| outline | 1.5:1, 54% start | die 266.49 x 177.66 um (47,344.6 um2, goal at most 47,345); 58.8% at the end | sign-off `goals`, `scripts/utilisation.tcl` | closed |
-| routing | M1 to M7, no violation | 0 router markers, 0 nets above M7, 0 opens, 0 shorts | sign-off `routing` | closed on eco-03 |
-| DRC, LVS | no class beyond a stock block's | DRC: 0 markers beyond the stock classes (258 rules); LVS 7 of 7, 0 opens, 0 shorts | sign-off `drc`, `lvs` | closed on eco-03 |
-| static IR drop | <= 2% per rail | 0.83% on VDD (5.8 mV), 1.03% on VSS (7.2 mV); an estimate, from the assumed memory power | sign-off `ir` | closed on eco-03 |
-| slew, capacitance, port buffers | Liberty and SDC limits | 0 pins over; worst slew 311.9 ps at FF (320 ps), worst load 18.5 fF (23.04 fF); every port buffered | sign-off `electrical` | closed on eco-03 |
-| equivalence, RTL against layout | every point proved | equiv 6 of 6; rtl 7 of 7 (RTL of 33506a6) | sign-off | closed on eco-03 |
+| port budgets and port skew | 360 ps west, 430 ps east; skew at most 45.5 ps | output setup and hold pass; port skew 38.1 ps at SS | sign-off `clocks` | closed |
+| clock insertion delay | <= 350 ps at SS | mean 263.4 ps, maximum 317.8 ps; at FF 167.5 / 212.9 ps | `make check-insertion` on the extracted SPEF | closed |
+| clock pin slew | <= 60 ps at TT | 53.6 ps worst; 0 of 10,894 pins over | sign-off `clocks` | closed |
+| standard-cell power, idle / full | <= 15% | 6.69% (1.52 of 22.72 mW) | `make check-power` | closed |
+| standard-cell power, quarter / full | <= 40% | 36.34% (8.26 of 22.72 mW) | `make check-power` | closed |
+| flops behind an ICG | >= 90% | 99.92% (10,885 of 10,894) | `make check-gating` | closed |
+| SLVT share of cells | <= 25% | 15.56% (18,843 of 121,089) | `make check-vt` | closed |
+| outline | 1.5:1, 54% start | die 266.49 x 177.66 um (47,344.6 um2, goal at most 47,345); 57.70% at the end | sign-off `goals`, `scripts/utilisation.tcl` | closed |
+| routing | M1 to M7, no violation | 0 router markers in the sign-off's own check, 0 nets above M7, 0 opens, 0 shorts | sign-off `routing` | closed |
+| DRC, LVS | no class beyond a stock block's | DRC: 0 markers beyond the stock classes (258 rules, 98 of 486 windows); LVS 7 of 7, 0 opens, 0 shorts | sign-off `drc`, `lvs` | closed |
+| static IR drop | <= 2% per rail | 0.52% on VDD (3.65 mV), 0.53% on VSS (3.74 mV); an estimate, from the assumed memory power | sign-off `ir` | closed |
+| slew, capacitance, port buffers | Liberty and SDC limits | 0 pins over; worst slew 313.0 ps at FF (320 ps), worst load 16.2 fF (23.04 fF); every port buffered | sign-off `electrical` | closed |
+| equivalence, RTL against layout | every point proved | equiv 6 of 6; rtl 7 of 7 | sign-off | closed |
 | event latency | <= 21 cycles | 12 cycles | sign-off bench, all runs | closed |
 | ordinary frame | <= 256 cycles | 256 | sign-off bench | closed |
 | covariance frame | <= 512 cycles | 512 | sign-off bench | closed |
-| cells | about 115,000 (planned size, corrected); ceiling 230,000 | 125,822 placed; HEAD's RTL synthesises to 112,567 | sign-off `size`, synthesis | closed |
-| full scan | eight chains, 100 MHz shift | 8 chains of 1,360 or 1,361 flops; flush passes on eco-03's netlist | `make check-scan` | closed on eco-03 |
-| `make signoff` from a clean checkout | SIGNOFF PASS and every script | final-07 at b5b800f: SIGNOFF FAIL on `slack` (hold -5.1 ps at FF); insertion delay 354.0 ps at SS; 12 of 14 steps pass | `make signoff` | open |
+| cells | about 115,000 (planned size, corrected); ceiling 230,000 | 121,089 placed; 112,567 after synthesis | sign-off `size`, synthesis | closed |
+| full scan | eight chains, 100 MHz shift | 8 chains of 1,361 or 1,362 flops (10,894), 0 mismatched bits of 8 x 256 at 100 MHz | `make check-scan` | closed |
+| `make signoff` from a clean checkout | SIGNOFF PASS and every script | final-08 at 41fcb33: PASS, 14 of 14 steps, SIGNOFF PASS | `make signoff` | closed |
 
 Timing on paths to or from a memory pin, memory power and IR drop rest on the kit's
 typical-only memory views (derated by 10% in the SDC), so they are estimates. The power
@@ -70,7 +61,7 @@ the routed netlist.
 
 ## Verification
 
-Function figures are from the RTL at HEAD unless a row names a run.
+Function figures are from the RTL at HEAD (unchanged since 73f7cfc but for comments) unless a row names a run.
 
 | item | result | command |
 |---|---|---|
@@ -78,13 +69,13 @@ Function figures are from the RTL at HEAD unless a row names a run.
 | committed cases equal the generator's | 22 files match | `python3 model/gen_cases.py --check` |
 | bench on RTL, 11 runs | all pass; frame 256 cycles, covariance frame 512, event latency 12 | `signoff run signoff/spd_engine.toml --only design,bench --out build/signoff_bench` |
 | coverage | 100% of lines (920), 100% of branches (249) | `--only coverage` |
-| mutants | 28 of 30 caught, 20 of 20 in control logic; survivors 0 and 14 | `--only mutants` |
+| mutants | 28 of 30 caught, 20 of 20 in control logic; survivors 0 and 14 | sign-off `mutants` of final-08 |
 | lane monitors, 11 runs | all pass; each assertion seen to fail on its mutant (0, 14) | `scripts/run_bench.sh` |
 | four-state reset simulation (Icarus) | no unknown control output in 2,892 cycles | `make check-four-state` |
 | bench at `LANES` = 4, with the lane monitors | 11 of 11 runs pass | `make check-lanes4` |
-| gate simulation, synthesised and ECO netlists of eco-03, 11 runs from four starts | all pass (RTL of 33506a6) | sign-off `gatesim` of eco-03 |
-| scan flush through eight chains, eco-03's netlist | 10,883 flops, 0 mismatched bits of 8 x 256 at 100 MHz | `make check-scan CHECK_SCAN=build/flow/h_eco_ndr/spd_engine.odb` |
-| hand-off views of eco-03 | Liberty at SS, TT and FF within 0.05 ps of the block on all 336 arcs (tolerance 1 ps); LEF, SDC and netlist match | `make views HANDOFF_FROM=build/flow/h_eco_ndr HANDOFF_DIR=build/handoff_eco03` |
+| gate simulation, synthesised and ECO netlists of final-08 | 22 of 22 runs pass (11 on each netlist) | sign-off `gatesim` of final-08 |
+| scan flush through eight chains, final-08's netlist | 8 chains of 1,361 or 1,362 flops (10,894), 0 mismatched bits of 8 x 256 at 100 MHz | `make check-scan CHECK_SCAN=build/flow/eco/spd_engine.odb` |
+| hand-off views of final-08 | Liberty at SS, TT and FF within 0.05 ps of the block on all 336 arcs (tolerance 1 ps); LEF, SDC and netlist match | `make handoff` in `make signoff` |
 
 Mutants 0 and 14 survive in the sign-off, and no port signal differs in any cycle of any
 run for either. Mutant 0 sets the reset value of lane 1's copy of `WSHIFT` to 8: the copy
@@ -128,7 +119,7 @@ Python 3 with NumPy, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_H
 | `make signoff` | from an empty `build/`: the flow to the ECO's GDS, the whole sign-off with `--record`, `make handoff`, insertion delay, ICG and SLVT shares, outline and utilisation, scan flush, four-state reset, the `LANES` = 4 bench and the power ratios; one verdict line, and only SIGNOFF PASS passes |
 | `make place` | synthesis, floorplan, taps, power grid, scan, placement into `build/flow` |
 | `make finish` | the flow to the final database, DEF, netlist, SPEF and GDS in `build/flow/final` |
-| `make eco` | the ECO stage on the final database into `build/flow/eco`: a driver of its own for a cluster whose registers arrive after 340 ps, the tree buffers that feed the gates as BUFx16f, setup by Vt swaps, hold buffers, an incremental route of the nets it touched, fill, GDS |
+| `make eco` | the ECO stage on the final database into `build/flow/eco`: a driver of its own for a cluster whose registers arrive after 340 ps, the tree buffers that feed the gates as BUFx16f, a stronger buffer on a data net over the slew limit, setup by Vt swaps, hold buffers, an incremental route of the nets it touched, fill, GDS |
 | `make handoff` | every hand-off view of `build/flow/eco` (or `HANDOFF_FROM`) into `build/handoff`, with power at three loads and a manifest; `make views` builds the views without power |
 | `signoff run signoff/spd_engine.toml -j 8 -D stage=eco --record --out build/signoff_run/whole` | the whole sign-off of `build/flow/eco` (`-D stage=NAME` for `build/flow/NAME`) |
 | `signoff run signoff/spd_engine.toml --only power -D stage=eco -D workload=test=quarter --out build/power_quarter` | power at quarter load (`test=idle` for idle), each run with its own folder |
@@ -140,44 +131,32 @@ Python 3 with NumPy, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_H
 `build/` is best made a link to a folder under `/var/cache`; the flow redoes a stage when
 the content of its inputs changes.
 
-CI (`.ci/run` on a clean clone with an empty HOME) passed 11 of 11 steps in 1,454 s of
-wall time at commit 0e0c22a (1,555 s at ef0947d, beside a whole sign-off), with the flow
-to global placement running beside the function steps. Later commits change only the
-README.
+CI (`.ci/run` on a clean clone with an empty HOME) passed in 1,187 s of wall time at
+commit 0e0c274, with the flow to global placement running beside the function steps.
 
 ## Open
 
-- `make signoff` at b5b800f (final-07, `runs/final-07.rst`): the flow reaches a routed
-  database with 0 router markers and no pin over a slew or capacitance limit; after the
-  ECO, setup is +3.8 ps at SS, hold -5.1 ps at FF on four endpoints (lane 1's `row_2` to
-  `history`, 119 ps of skew) and insertion delay 354.0 ps at SS against 350 ps. The cause
-  is lane 1's clock clusters 60 um and more from their gates; the fix belongs in the clock
-  tree stage. Three ECO faults were found and fixed on the way: the late clusters' new
-  nets with the trunk rule (routed over 236 um), new nets without parasitics during the
-  ECO's repair, and a copy of a driver for each late cluster. The stages before the ECO
-  ran at f9fec9e and were reused by content at the later commits.
-- So release 1.0 is not made.
-- eco-03 is not rebuilt by one command at HEAD: it takes `make finish` at commit 3138c65
-  and then the ECO stage of 2db8e1f on that final database, by hand as in
-  `runs/eco-03.rst` (Commands), and its sign-off needs `rtl/` of 33506a6.
-- Quarter-load power of the hand-off database eco-03 is 39.88% of full, 0.12 points under
-  the limit. On HEAD's layout (final-07, ECO of b5b800f) it is 36.29% (8.27 of 22.80 mW)
-  and idle 6.63%, from `make check-power` on that run's hand-off power runs; that layout
-  is not signed off.
+- Release 1.0 is not made: the release run (`make signoff` from an empty `build/` and
+  `signoff run signoff/spd_engine.toml --release` on its database) has not been run.
+- The flow and check scripts' comments were rewritten after final-08 (comments only, no
+  command changed), so a `make signoff` at HEAD runs every stage again.
+- The ECO's own router ends with markers on the clock trunk nets that it routes again
+  (133 at 41fcb33, of the trunk rule's spacing, rect-only and end-of-line kinds); the
+  sign-off's router check, which holds those nets to the LEF's spacing, finds none, and
+  DRC and LVS pass. Its 64 iterations spend about 15 minutes on them.
+- The stages before the ECO were built at bf04c34 from an empty `build/` and reused by
+  content at 41fcb33. A `make signoff` that runs every stage at 41fcb33 has not been made.
 - A fanout bound of 32 loads in repair_design was tried (final-05a) and withdrawn: it
   built trees of weak buffers on the lanes' operand nets, and global route read -46.5 ps
-  after repair.
-- Insertion delay of the hand-off database is 348.4 ps at SS against 350 ps: the late
-  cluster's own driver, added by the ECO, reaches it over a 60 um net.
+  after repair. Nets of 32 loads and more stay, listed with their slews in
+  `runs/final-08-fanout-SS.txt` and `-FF.txt`.
 - Mutants 0 and 14 survive in the sign-off; the lane monitors catch them in the
   project's own benches (Verification).
 - Figures that rest on the memories' typical-only views are estimates: setup and hold on
   every path to or from a memory pin (with the 10% derate), macro power, and IR drop,
   which rests on the assumed macro power.
-- The style pass over `rtl/`, `scripts/` and `tb/` is not made; `doc/` and the flow
-  scripts' headers have had theirs. The covariance unit's header still names odd and even
-  cycles, where the step parity is the frame's own.
 
 ## Release 1.0
 
-Not made. The release run needs a `make signoff` that passes from a clean checkout.
+Not made. final-08 gives SIGNOFF PASS at 41fcb33; the release run, a `make signoff` from
+an empty `build/` followed by `signoff run signoff/spd_engine.toml --release`, is next.
