@@ -1,14 +1,10 @@
-# spd_engine: flow from RTL to placement
-#
-# A stage reruns when the content of its inputs changes: each stage keeps a
-# stamp with the hashes of its scripts, settings and the previous checkpoint,
-# rewritten only when they differ.
+# spd_engine flow
 
 NUM_THREADS ?= 8
 LANES ?= 2
 MAP_VT ?= LVT SLVT
 DESIGN ?= design.json
-# LANES other than 2 builds in a folder of its own (e.g. build/flow_lanes4)
+# Other LANES values build in a folder of their own (build/flow_lanes4)
 FLOW ?= build/flow$(if $(filter-out 2,$(LANES)),_lanes$(LANES))
 PYTHON ?= python3
 FLOW_HOME ?= /opt/orfs/flow
@@ -30,14 +26,16 @@ export TMPDIR := $(CURDIR)/$(FLOW)/tmp
 
 OPENROAD := openroad -exit -no_init -threads $(NUM_THREADS)
 
-# $(call stamp,files,settings): rewrite $@ only when the hashes change
+# A stage reruns when the content of its inputs changes, not their dates. Its stamp
+# $(call stamp,files,settings) holds the hashes of its scripts, settings and previous
+# checkpoint, and is rewritten only when they differ.
 define stamp
 	@mkdir -p $(dir $@) $(TMPDIR)
 	@{ sha256sum $(1); echo "$(2)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-# $(call run,stage,command): run a stage with its log, show the log's end on failure
+# $(call run,stage,command)
 define run
 	@echo "== $(1)"
 	@mkdir -p $(dir $@)
@@ -67,7 +65,7 @@ scan: $(SCAN)
 gpl: $(GPL)
 place: $(PLACE)
 
-# Synthesis, and the netlist's timing at SS without wires
+# Synthesis and its timing
 $(FLOW)/synth/inputs.sha: FORCE
 	$(call stamp,$(DESIGN) $(RTL) $(SCRIPTS)/synth.tcl $(SCRIPTS)/abc.script,LANES=$(LANES) MAP_VT=$(MAP_VT))
 
@@ -89,7 +87,7 @@ $(FLOW)/floorplan/inputs.sha: $(SYNTH) FORCE
 $(FLOORPLAN): $(FLOW)/floorplan/inputs.sha
 	$(call run,floorplan,env SPD_NETLIST=$(SYNTH) SPD_OUT=$(FLOW)/floorplan $(OPENROAD) $(SCRIPTS)/floorplan.tcl)
 
-# Later stages: each reads the previous checkpoint; $(3) names further inputs
+# $(call stage,name,previous checkpoint,further inputs)
 define stage
 $(FLOW)/$(1)/inputs.sha: $(2) FORCE
 	$$(call stamp,$(2) $(SCRIPTS)/$(1).tcl $(3) $(COMMON),)
@@ -104,12 +102,11 @@ $(eval $(call stage,scan,$(PDN),))
 $(eval $(call stage,gpl,$(SCAN),$(SCRIPTS)/pins.tcl $(SCRIPTS)/scan_stitch.tcl $(SDC)))
 $(eval $(call stage,place,$(GPL),$(SDC)))
 
-# Continuous integration: the flow through global placement, then its checks
-# mode:flow, where flow 1 is the flow's own constraint set (scan_en free) and 0 the
-# sign-off's (scan_en held by case analysis).
-# Shift is checked with scan_en free: OpenSTA passes no clock through an ICG whose SE
-# is held at 1, so every gated register would read as unconstrained (the sign-off's
-# own early run times them).
+# CI flow and checks
+# A check is mode:flow. Flow 1 leaves scan_en free as the flow does, and 0 holds it by
+# case analysis as the sign-off does. Shift is checked with scan_en free only, because
+# OpenSTA passes no clock through an ICG whose SE is held at 1 and every gated register
+# would read as unconstrained. The sign-off's early run times them.
 CI_CHECKS := func:1 func:0 shift:1
 ci-flow: $(GPL)
 	@for check in $(CI_CHECKS); do \
@@ -120,7 +117,7 @@ ci-flow: $(GPL)
 	  tail -n 1 $$log; \
 	done
 
-# Floorplan and scan targets on the placed design (CHECK_PLACED names another database)
+# Floorplan and scan targets
 CHECK_FLOORPLAN ?= $(FLOORPLAN)
 CHECK_PLACED ?= $(GPL)
 check-floorplan: $(CHECK_FLOORPLAN) $(CHECK_PLACED)
@@ -129,7 +126,7 @@ check-floorplan: $(CHECK_FLOORPLAN) $(CHECK_PLACED)
 ci:
 	scripts/ci.sh
 
-# The flow to the hand-off database, the whole sign-off and the project's checks (hours)
+# Full sign-off (hours)
 .PHONY: signoff
 signoff:
 	env NUM_THREADS=$(NUM_THREADS) FLOW=$(FLOW) scripts/signoff_all.sh
@@ -139,19 +136,19 @@ clean-flow:
 
 FORCE:
 
-# Layout picture of the placed design
+# Layout picture
 $(FLOW)/place/$(TOP).png: $(PLACE) $(SCRIPTS)/picture.tcl $(SCRIPTS)/picture.py
 	env SPD_IN=$(PLACE) SPD_BOXES=$(FLOW)/place/boxes.txt $(OPENROAD) $(SCRIPTS)/picture.tcl > $(FLOW)/place/picture.log 2>&1
 	klayout -zz -r $(SCRIPTS)/picture.py -rd boxes=$(FLOW)/place/boxes.txt -rd png=$@
 
 picture: $(FLOW)/place/$(TOP).png
 
-# Checks beside the sign-off
+# Project checks
 include flow/checks.mk
 
 # Clock tree, routing and finish
 -include flow/back_end.mk
 
-# Hand-off views: Liberty, abstract LEF and SDC
+# Hand-off views
 include flow/views.mk
 include flow/handoff.mk

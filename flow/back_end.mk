@@ -1,7 +1,6 @@
 # Flow after placement
 
-# Placed database that the clock tree starts from
-
+# Placed input database
 PLACED ?= $(PLACE)
 BACK_CORNERS := SS FF
 KLAYOUT ?= klayout
@@ -41,17 +40,17 @@ $(eval $(call back_stage,grt,grt,$(CTS_REPAIR),$(SDC) $(TRUNK),$(BACK_CORNERS)))
 $(eval $(call back_stage,drt,drt,$(GRT),$(TRUNK),SS))
 $(eval $(call back_stage,final,finish,$(DRT),$(SDC) $(VIEWS),$(BACK_CORNERS)))
 
-# ECO on the final database, timed with the final stage's extraction
+# ECO on the final extraction
 $(eval $(call back_stage,eco,eco,$(FINAL),$(SDC) $(TRUNK) $(VIEWS) $(FLOW)/final/$(TOP).spef,$(BACK_CORNERS)))
 
-# GDS: the DEF with the kit's cell layouts, streamed by klayout with the platform's layer map
+# GDS
 $(FINAL_GDS): $(FINAL) $(STREAM)
 	$(call run,stream,$(STREAM) $(FLOW)/final $(TOP))
 
 $(ECO_GDS): $(ECO) $(STREAM)
 	$(call run,stream,$(STREAM) $(FLOW)/eco $(TOP))
 
-# Layout pictures of the final and ECO databases (units, macros, pins), as for the placed design
+# Layout pictures
 define picture_rule
 $(FLOW)/$(1)/$(TOP).png: $(2) $(SCRIPTS)/picture.tcl $(SCRIPTS)/picture.py
 	env SPD_IN=$(2) SPD_BOXES=$(FLOW)/$(1)/boxes.txt $(OPENROAD) $(SCRIPTS)/picture.tcl > $(FLOW)/$(1)/picture.log 2>&1

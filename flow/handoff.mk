@@ -1,6 +1,6 @@
-# Hand-off views of a routed database
+# Hand-off of a routed database
 
-# make views VIEWS_FROM=build/flow/eco/spd_engine.odb names the database as before
+# Source folder
 ifdef VIEWS_FROM
 HANDOFF_FROM ?= $(patsubst %/,%,$(dir $(VIEWS_FROM)))
 endif
@@ -9,8 +9,8 @@ HANDOFF_DIR ?= build/handoff
 HANDOFF_WORK ?= $(HANDOFF_DIR)_work
 HANDOFF_STAGE := $(notdir $(HANDOFF_FROM))
 
-# The database is taken as it stands. Its absolute path names no rule of the back end,
-# so make never rebuilds the stage from here.
+# The database is taken as it stands: its absolute path matches no back-end rule, so
+# make never rebuilds the stage from here.
 HANDOFF_SOURCE := $(abspath $(HANDOFF_FROM))
 HANDOFF_ODB := $(HANDOFF_SOURCE)/$(TOP).odb
 HANDOFF_SPEF := $(HANDOFF_SOURCE)/$(TOP).spef
@@ -47,7 +47,7 @@ handoff: handoff-views $(HANDOFF_POWER)
 	@mv $(HANDOFF_DIR)/MANIFEST.new $(HANDOFF_DIR)/MANIFEST
 	@echo "== handoff: $(HANDOFF_DIR)/MANIFEST, $$(grep -vc '^#' $(HANDOFF_DIR)/MANIFEST) files"
 
-# Liberty, LEF, SDC, SPEF and timing with their check, without the power runs
+# Views and their check
 handoff-views: $(HANDOFF_COPIES) $(HANDOFF_VIEWS) $(HANDOFF_TIMING)
 	$(PYTHON) $(VIEW_CHECK) --top $(TOP) --netlist $(HANDOFF_DIR)/$(TOP).v --def $(HANDOFF_DIR)/$(TOP).def \
 	  --lef $(HANDOFF_DIR)/$(TOP).lef \
@@ -55,8 +55,7 @@ handoff-views: $(HANDOFF_COPIES) $(HANDOFF_VIEWS) $(HANDOFF_TIMING)
 	  $(foreach corner,$(HANDOFF_LIBERTY_CORNERS),--liberty $(corner)=$(HANDOFF_DIR)/$(TOP)_$(corner).lib \
 	    --reference $(corner)=$(HANDOFF_WORK)/views_$(corner).tsv)
 
-# The database as it stands; its extraction serves SS and FF alike, since the kit's
-# rules hold one RC corner
+# Source copies. One SPEF serves SS and FF, because the kit's rules hold one RC corner.
 $(HANDOFF_WORK)/source.sha: FORCE
 	$(call stamp,$(HANDOFF_ODB) $(HANDOFF_SPEF),)
 
@@ -68,7 +67,7 @@ $(HANDOFF_DIR)/$(TOP)_%.spef: $(HANDOFF_SPEF)
 	@mkdir -p $(@D)
 	cp $< $@
 
-# Timing reports and the SDC of each mode, one session a corner and mode; the SDC is written at SS
+# Timing and SDC, one session a corner and mode
 # $(call handoff_timing,corner,mode)
 define handoff_timing
 $(HANDOFF_WORK)/timing_$(1)_$(2).sha: $(HANDOFF_WORK)/source.sha FORCE
@@ -82,7 +81,7 @@ $(HANDOFF_WORK)/timing_$(1)_$(2).done: $(HANDOFF_WORK)/timing_$(1)_$(2).sha
 endef
 $(foreach corner,$(HANDOFF_TIMING_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_timing,$(corner),$(mode)))))
 
-# Liberty at each corner, in a session of its own, from the func SDC; the LEF comes with SS
+# Liberty and LEF, one session a corner
 # $(call handoff_views,corner,abstract)
 define handoff_views
 $(HANDOFF_WORK)/views_$(1).sha: $(HANDOFF_WORK)/source.sha $(HANDOFF_WORK)/timing_SS_func.done FORCE
@@ -97,9 +96,8 @@ $(eval $(call handoff_views,SS,1))
 $(eval $(call handoff_views,TT,0))
 $(eval $(call handoff_views,FF,0))
 
-# Power at idle, quarter and full load: the sign-off's own power runs on bench activity,
-# whose report.json and table of instances are handed on as they are. The sign-off reads
-# build/flow/STAGE, so the database must lie there.
+# Power at three loads, from the sign-off's own runs on bench activity. The sign-off
+# reads build/flow/STAGE, so the database must lie there.
 .PRECIOUS: $(HANDOFF_WORK)/power_%/report.json
 $(HANDOFF_WORK)/power_%/report.json: $(HANDOFF_WORK)/source.sha
 	@if [ "$(HANDOFF_SOURCE)" != "$(abspath build/flow/$(HANDOFF_STAGE))" ]; then \

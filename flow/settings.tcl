@@ -1,19 +1,19 @@
-# Flow settings of spd_engine, by stage; scripts/check_floorplan.tcl holds them to the targets
+# Flow settings by stage, checked by scripts/check_floorplan.tcl
 
 # Floorplan
 set utilisation 0.54
 set aspect 1.5
-# Outline fixed at RTL freeze (plan, Outline): 650 rows make a 263.25 x 175.50 um core
+# Outline fixed at RTL freeze: 650 rows make a 263.25 x 175.50 um core
 set core_rows 650
 set macro_halo 2.0
 set minimum_channel 14.0
-# Stacked HIST macros: abutted, the lower macro's top pin (read_data[0]) lies 24 nm
-# under the upper one, and no M4 route to it keeps the spacing (route-01: 2 markers
-# through 60 iterations). Two rows between them.
+# Two rows between the stacked HIST macros. Abutted, the lower macro's top pin
+# (read_data[0]) lies 24 nm under the upper one, and no M4 route to it keeps the
+# spacing (route-01: 2 markers through 60 iterations).
 set stack_gap 0.54
 set pin_layers {M4 M5}
 
-# Routing: signals and clock on M1 to M7 at most
+# Routing, M7 at most
 set signal_layers {M2 M7}
 set clock_layers {M4 M7}
 

@@ -1,3 +1,3 @@
-# spd_engine: make views builds the hand-off's Liberty, LEF, SDC, SPEF and timing with their check (flow/handoff.mk)
+# Hand-off views alone
 .PHONY: views
 views: handoff-views

@@ -1,12 +1,12 @@
-# Floorplan and scan targets of the floorplan, the placed design and the flow's settings
+# Floorplan and scan targets
 source [file dirname [info script]]/../flow/settings.tcl
 
-# Targets, from the requirements and the architecture
+# Targets
 set target_utilisation 0.54
 set utilisation_tolerance 0.005
 set target_aspect 1.5
 set aspect_tolerance 0.002
-# Outline fixed at RTL freeze, in um
+# Frozen outline in um
 set target_core {263.25 175.50}
 set target_die {266.49 177.66}
 set outline_tolerance 0.001
@@ -54,7 +54,7 @@ proc layer_number {block name} {
   return [$layer getRoutingLevel]
 }
 
-# Utilisation at the floorplan: cells and macros over the core
+# Utilisation at the floorplan
 set floorplan [open_block CHECK_FLOORPLAN]
 set used 0.0
 foreach inst [$floorplan getInsts] {
@@ -67,8 +67,8 @@ if {$core_area <= 0} {
   set core_area 1.0
 }
 set measured_utilisation [expr {$used / $core_area}]
-# The outline was sized to 54% at RTL freeze and is fixed since, so a later netlist must
-# not fill it beyond that; one that fills less is reported
+# A netlist may fill the frozen outline to at most the 54% it was sized to at RTL
+# freeze. A lower fill passes and is reported.
 if {$measured_utilisation > $target_utilisation + $utilisation_tolerance} {
   fail [format "floorplan utilisation %.2f%%, above the %.0f%% that the frozen outline was sized to" \
     [expr {100 * $measured_utilisation}] [expr {100 * $target_utilisation}]]
@@ -80,7 +80,7 @@ if {$utilisation != $target_utilisation} {
   fail "flow setting utilisation $utilisation, target $target_utilisation"
 }
 
-# The placed design
+# Aspect of die and core
 set block [open_block CHECK_PLACED]
 set die [$block getDieArea]
 set core [$block getCoreArea]
@@ -108,8 +108,7 @@ foreach {name box target} [list die $die $target_die core $core $target_core] {
   }
 }
 
-# Macros: clock end south, one row flush with the north core edge, lane 0 west,
-# pin edges facing channels of at least 14 um, standard cells kept out of the halo
+# Macro row, orientation and channels
 set core_top [microns $block [$core yMax]]
 set core_centre [microns $block [expr {([$core xMin] + [$core xMax]) / 2}]]
 set macros {}
@@ -165,7 +164,7 @@ foreach macro $macros {
   if {$pin_edge eq "none"} {
     continue
   }
-  # nearest macro across the pin edge, in the same row
+  # Nearest macro across the pin edge, in the same row
   set gap ""
   set facing ""
   foreach other $macros {
@@ -204,7 +203,7 @@ if {$macro_halo < $minimum_halo} {
 if {$minimum_channel < 14.0} {
   fail "flow setting minimum_channel $minimum_channel um, below 14 um"
 }
-# Keep-outs: no row, and so no legal cell, and no fixed cell within the halo
+# Macro keep-outs
 set intruders 0
 set objects {}
 foreach row [$block getRows] {
@@ -294,7 +293,7 @@ if {$pin_misses == 0} {
   pass "pins: hub west, events east, clock at the south centre, scan south, all on $top_routing_layer or below"
 }
 
-# Routing layers: the flow's settings and any signal wire
+# Routing layers
 foreach {kind layers} [list signal $signal_layers clock $clock_layers pins $pin_layers] {
   foreach layer $layers {
     set level [layer_number $block $layer]
@@ -328,8 +327,7 @@ if {$high_wires} {
   pass "routing layers: signal [join $signal_layers -], clock [join $clock_layers -], no signal wire above $top_routing_layer"
 }
 
-# Scan: every flop is a scan flop on scan_en, in one of eight chains from
-# scan_in[i] to scan_out[i], traced through buffers and inverters
+# Scan flops and chains
 proc is_buffer {inst} {
   return [regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]
 }
@@ -341,7 +339,7 @@ proc output_net {inst} {
   }
   return NULL
 }
-# scan inputs reached from a net, through buffers
+# Scan inputs reached from a net, through buffers
 proc scan_loads {net} {
   set found {}
   set pending [list $net]
@@ -367,7 +365,7 @@ proc scan_loads {net} {
   }
   return [list $found [dict keys $seen]]
 }
-# the port that drives a net, back through buffers
+# Port that drives a net, back through buffers
 proc source_port {net} {
   for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
     foreach bterm [$net getBTerms] {

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# The project's test command: every step runs, and the summary counts them.
+# CI steps and their summary
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -34,11 +34,12 @@ verdict_ok() {
   return $status
 }
 
-# The flow to global placement is the longest step, so it runs beside the others
+# The flow to global placement runs in the background, because it is the longest step
 ci_flow_start=$SECONDS
 make ci-flow NUM_THREADS=8 >"$out/flow_to_placement.log" 2>&1 &
 ci_flow=$!
 
+# Model, function and bench
 step model_tests python3 -m pytest -q model
 step cases_current python3 model/gen_cases.py --check
 step signoff_function verdict_ok "$out/signoff_function.txt" \
@@ -58,6 +59,7 @@ else
   tail -n 30 "$out/flow_to_placement.log"
 fi
 
+# Checks of the placed design
 step signoff_early verdict_ok "$out/signoff_early.txt" \
   signoff run signoff/spd_engine.toml -j 8 --early build/flow/gpl/spd_engine.odb --out build/ci/signoff_early
 step floorplan_targets make check-floorplan

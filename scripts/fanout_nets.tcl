@@ -1,4 +1,4 @@
-# Signal nets over a load count in a routed database: driver, slew at one corner, worst slack
+# High-fanout nets after routing
 proc fail {message} {
   puts "FAIL fanout_nets: $message"
   exit 1
@@ -77,6 +77,7 @@ foreach net [$block getNets] {
   set slack [get_property $driver_pin slack_max]
   lappend rows [list [$net getName] $loads [[[$driver getInst] getMaster] getName] $worst_slew $slack]
 }
+# Table
 puts "corner $corner, nets with at least $min_loads loads: [llength $rows]"
 puts [format "%-48s %6s %-24s %10s %12s" net loads driver "slew (ps)" "slack (ps)"]
 foreach row [lsort -integer -decreasing -index 1 $rows] {

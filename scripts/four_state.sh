@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Four-state (Icarus) reset check: no control output is X or Z after reset
+# Four-state reset check (Icarus)
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -26,7 +26,8 @@ done
 rm -rf "$out_dir"
 mkdir -p "$model_dir" "$rtl_dir"
 
-# Kit memory models: the write ORs into the old word, and Icarus rejects the specify block
+# Kit memory models with the write corrected, since it ORs into the old word, and without
+# the specify block, which Icarus rejects
 kit_verilog=$FLOW_HOME/platforms/asap7/verilog
 for memory in fakeram_256x64 fakeram_256x128 fakeram7_256x256; do
   [[ -r "$kit_verilog/$memory.v" ]] || fail "no kit model $kit_verilog/$memory.v"
@@ -36,7 +37,7 @@ for memory in fakeram_256x64 fakeram_256x128 fakeram7_256x256; do
   grep -q 'mem\[addr_in\] <= wd_in;' "$model_dir/$memory.v" || fail "write correction did not apply to $memory.v"
 done
 
-# Design files from design.json, unless FOUR_STATE_RTL names others
+# Design files
 if [[ -n "${FOUR_STATE_RTL:-}" ]]; then
   source_files=$FOUR_STATE_RTL
 else
@@ -65,7 +66,7 @@ status=$?
 [[ $status -eq 124 ]] && fail "simulation ran past $time_limit s, see $log"
 grep '^XCHECK' "$log" | head -30
 
-# The bench's summary line, and no assertion of the RTL may fire
+# Summary and verdict
 summary=$(grep -E '^XCHECK cycles [0-9]+ frames [0-9]+ unknown [0-9]+ beats [0-9]+ matched [0-9]+ differed [0-9]+ errors [0-9]+$' "$log" | tail -1)
 [[ -n "$summary" ]] || fail "no summary line in $log (exit status $status)"
 read -r _ _ cycles _ driven _ unknown _ beats _ matched _ differed _ errors <<< "$summary"

@@ -1,4 +1,4 @@
-# Share of flip-flops clocked through an ICG
+# Gated flip-flop share
 proc fail {message} {
   puts "FAIL gated_share: $message"
   exit 1
@@ -85,6 +85,7 @@ proc clock_source {iterm} {
   return other
 }
 
+# Flops by clock source
 set counts [dict create icg 0 port 0 open 0 other 0]
 set ungated_by_unit [dict create]
 set flops 0
@@ -113,6 +114,7 @@ if {$flops == 0} {
   fail "no flip-flops in $design"
 }
 
+# Share against the limit
 set gated [dict get $counts icg]
 set share [expr {100.0 * $gated / $flops}]
 puts "design: $design"

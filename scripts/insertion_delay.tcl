@@ -1,4 +1,4 @@
-# Clock insertion delay from the clk port to every flop and SRAM clock pin
+# Insertion delay to every sink
 proc fail {message} {
   puts "FAIL insertion_delay: $message"
   exit 1
@@ -23,7 +23,7 @@ if {![string is double -strict $max_ps]} {
   fail "CHECK_MAX_PS '$max_ps' is not a number"
 }
 
-# Libraries of the one corner, the checkpoint and the functional constraints (scan_en held at 0)
+# One corner, functional constraints with scan_en held at 0
 set script_dir [file dirname [file normalize [info script]]]
 set ::env(SPD_SCRIPTS) [file join $script_dir .. flow scripts]
 set ::env(SPD_SDC) [file join $script_dir .. flow sdc spd_engine.sdc]
@@ -63,7 +63,7 @@ if {$root_fanout > $root_fanout_limit} {
   fail "the clk port drives $root_fanout pins directly, so $design has no clock tree; run it after clock tree synthesis"
 }
 
-# Sinks: CLK of every flip-flop and latch, clk of every SRAM
+# Flop, latch and SRAM sinks
 set sinks {}
 foreach pin [get_pins -hierarchical */CLK] {
   if {[regexp {^(DFF|SDF|DHL|DLL)} [get_property [get_cells -of_objects $pin] ref_name]]} {
@@ -114,6 +114,7 @@ if {$unclocked > 0} {
   fail "$unclocked of [llength $sinks] sinks have no arrival from the rising edge of clk"
 }
 
+# Figures against the limit
 set sorted [lsort -real -index 0 $latencies]
 lassign [lindex $sorted 0] minimum minimum_pin
 lassign [lindex $sorted end] maximum maximum_pin

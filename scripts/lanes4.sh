@@ -25,7 +25,7 @@ done
 rm -rf "$out_dir"
 mkdir -p "$model_dir" "$log_dir"
 
-# Kit memory models with the write corrected: the kit's OR the new word into the old one
+# Kit memory models with the write corrected: the kit's models OR the new word into the old one
 kit_verilog=$FLOW_HOME/platforms/asap7/verilog
 for memory in fakeram_256x64 fakeram_256x128 fakeram7_256x256; do
   [[ -r "$kit_verilog/$memory.v" ]] || fail "no kit model $kit_verilog/$memory.v"
@@ -37,7 +37,7 @@ done
 design_query() {
   python3 -c "import json; design = json.load(open('design.json')); $1"
 }
-# Design files from design.json, unless LANES4_RTL names others
+# Design files
 if [[ -n "${LANES4_RTL:-}" ]]; then
   rtl_files=$LANES4_RTL
 else
@@ -59,6 +59,7 @@ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
 last_lane="gen_lane__BRA__$((lanes - 1))__KET__"
 grep -rqs "$last_lane" "$object_dir"/*.h || fail "the build has no $last_lane, so SPD_LANES=$lanes did not take effect"
 
+# Bench runs
 passed=0
 failed_runs=""
 for plusargs in "${runs[@]}"; do

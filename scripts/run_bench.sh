@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Build the top-level testbench with Verilator and run its scenarios (all of design.json's, or those named)
+# Top-level testbench runs (Verilator)
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -13,7 +13,7 @@ threads=${BENCH_THREADS:-2}
 period_ns=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 mkdir -p "$model_dir" "$log_dir"
 
-# Kit memory models with the write corrected: the kit's OR the new word into the old one
+# Kit memory models with the write corrected: the kit's models OR the new word into the old one
 kit_verilog=$FLOW_HOME/platforms/asap7/verilog
 for memory in fakeram_256x64 fakeram_256x128 fakeram7_256x256; do
   sed 's/mem\[addr_in\] <= (wd_in) | (mem\[addr_in\]);/mem[addr_in] <= wd_in;/' \
@@ -24,7 +24,7 @@ for memory in fakeram_256x64 fakeram_256x128 fakeram7_256x256; do
   fi
 done
 
-# Design files from design.json, unless BENCH_RTL names others
+# Design files
 if [[ -n "${BENCH_RTL:-}" ]]; then
   rtl_files=$BENCH_RTL
 else
@@ -32,12 +32,13 @@ else
 fi
 bench_files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 
+# Build
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
   --top-module spd_engine_tb -j "$threads" --Mdir "$object_dir" -o spd_engine_tb \
   $model_dir/*.v tb/ICGx1_ASAP7_75t_L.sv $rtl_files $bench_files tb/spd_engine_monitors.sv \
   > "$log_dir/build.log" 2>&1 || { tail -40 "$log_dir/build.log"; exit 1; }
 
-# Scenarios: arguments, else every plusargs entry of design.json
+# Scenarios named or all
 if [[ $# -gt 0 ]]; then
   runs=()
   for name in "$@"; do

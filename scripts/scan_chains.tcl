@@ -1,4 +1,4 @@
-# Netlist and chain table of a scan-stitched database, for scan_flush.sh
+# Chain table for scan_flush.sh
 proc fail {message} {
   puts "FAIL scan_chains: $message"
   exit 1
@@ -61,6 +61,7 @@ proc next_stages {net scan_out} {
   return $found
 }
 
+# Scan flop count
 set scan_flops 0
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
@@ -68,6 +69,7 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Chain table
 set table [open $::env(CHECK_OUT)/chains.txt w]
 set chained 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Scan flush through every chain of a scan-stitched database, on its netlist (Icarus)
+# Scan flush (Icarus)
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -15,7 +15,7 @@ fail() {
   exit 1
 }
 
-# The latest stitched checkpoint, unless one is named
+# Stitched checkpoint
 design=${1:-}
 if [[ -z "$design" ]]; then
   for stage in place gpl; do
@@ -48,7 +48,7 @@ sed -e 's/_ASAP7_75t_SL\b/_ASAP7_75t_R/g' -e 's/_ASAP7_75t_L\b/_ASAP7_75t_R/g' \
   "$netlist" > "$out_dir/spd_engine_rvt.v"
 
 # Flip-flop outputs take 50 ps, so that no flop sees the new value of a flop whose clock
-# arrives a zero-delay gate earlier
+# arrives a zero-delay gate earlier.
 stdcell=$FLOW_HOME/platforms/asap7/verilog/stdcell
 sequential=$stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 [[ -r "$sequential" ]] || fail "no kit model $sequential"
@@ -84,6 +84,7 @@ iverilog -g2012 -s spd_engine_scan_tb -o "$out_dir/spd_engine_scan_tb.vvp" \
   $cell_models "$model_dir/physical.v" "$out_dir/spd_engine_rvt.v" tb/spd_engine_scan_tb.sv \
   > "$out_dir/build.log" 2>&1 || { grep -iE 'error' "$out_dir/build.log" | head -20; fail "Icarus build of $netlist failed, see $out_dir/build.log"; }
 
+# Flush and verdict
 log=$out_dir/flush.log
 timeout "$time_limit" vvp -n "$out_dir/spd_engine_scan_tb.vvp" "+chains=$out_dir/chains.txt" > "$log" 2>&1
 status=$?

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# make signoff: the flow to the hand-off database, the whole sign-off and the project's own checks
+# Full sign-off run (make signoff)
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -28,7 +28,7 @@ step() {
   fi
 }
 
-# Only SIGNOFF PASS passes; OPEN and PARTIAL exit 0 but are not signed off
+# Only SIGNOFF PASS passes, because OPEN and PARTIAL exit 0 but are not signed off
 signed_off() {
   local log=$1
   shift
@@ -38,7 +38,7 @@ signed_off() {
   [ "$status" -eq 0 ] && [ "$(tail -n 1 "$log" | cut -d' ' -f1-2)" = "SIGNOFF PASS" ]
 }
 
-# Flow to GDS, ECO stage included
+# Flow to GDS, ECO included
 step flow make eco picture-eco NUM_THREADS="$threads" FLOW="$flow"
 if [ ! -f "$database" ]; then
   echo "no hand-off database $database"
@@ -46,13 +46,13 @@ if [ ! -f "$database" ]; then
   exit 1
 fi
 
-# Whole sign-off beside the hand-off views and the power runs at three loads
+# Background sign-off beside hand-off
 signed_off "$out/whole.txt" signoff run signoff/spd_engine.toml -j "$threads" -D stage=eco --record \
   --out "$out/whole" >/dev/null &
 whole=$!
 step handoff make handoff NUM_THREADS=4 FLOW="$flow" HANDOFF_FROM="$flow/eco" HANDOFF_DIR=build/handoff
 
-# Project checks on the hand-off database
+# Project checks
 step insertion env CHECK_SPEF="$flow/eco/spd_engine.spef" make check-insertion CHECK_CTS="$database"
 step gating make check-gating CHECK_DESIGN="$database"
 step vt make check-vt CHECK_DESIGN="$database"
@@ -67,6 +67,7 @@ done
 step four_state make check-four-state
 step lanes4 make check-lanes4
 
+# Sign-off verdict and power ratios
 step whole_signoff wait $whole
 step power_ratios make check-power POWER_FULL="$out/whole/report.json" \
   POWER_QUARTER=build/handoff_work/power_quarter/report.json POWER_IDLE=build/handoff_work/power_idle/report.json

@@ -1,4 +1,4 @@
-# Utilisation of a database: standard cells and macros over the core, fill and taps left out
+# Utilisation of a database, fill and taps left out
 proc fail {message} {
   puts "FAIL utilisation: $message"
   exit 1

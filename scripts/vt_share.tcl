@@ -1,4 +1,4 @@
-# Vt mix of the standard cells, macros, taps, fill and decaps left out
+# Standard-cell Vt mix
 proc fail {message} {
   puts "FAIL vt_share: $message"
   exit 1
@@ -63,6 +63,7 @@ if {$cells == 0} {
   fail "no standard cells in $design"
 }
 
+# Share against the limit
 puts "design: $design"
 puts "standard cells: $cells ($left_out macros, taps, fill and decaps left out)"
 foreach vt {SLVT LVT RVT} {

@@ -1,4 +1,4 @@
-# CI checks of the placed design
+# CI checks after placement
 source $::env(SPD_SCRIPTS)/load.tcl
 set ::SPD_FLOW $::env(SPD_FLOW)
 read_db $::env(SPD_IN)
@@ -6,7 +6,7 @@ set block [ord::get_db_block]
 set failures {}
 set label "mode $::env(SPD_MODE), flow $::SPD_FLOW"
 
-# Constraints: every name matches, every endpoint is constrained
+# Constraints
 utl::teeStringBegin
 read_sdc $::env(SPD_SDC)
 set messages [utl::teeStringEnd]
@@ -22,7 +22,7 @@ if {$setup_report ne ""} {
   lappend failures "check_setup ($label):\n$setup_report"
 }
 
-# Macros: placed, fixed, inside the core, on the grid, apart, clock end south
+# Macro placement
 set core [$block getCoreArea]
 set grid [[ord::get_db_tech] getManufacturingGrid]
 set macros {}
@@ -60,7 +60,7 @@ foreach a $macros {
   }
 }
 
-# Supplies: every supply pin on its net, each net in one piece
+# Supply connections
 set open_supplies 0
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
@@ -80,7 +80,7 @@ foreach inst [$block getInsts] {
 if {$open_supplies > 10} {
   lappend failures "[expr {$open_supplies - 10}] more unconnected supply pins"
 }
-# Standard cells are not on rows yet, so the grid check takes the fixed ones only.
+# The grid check takes the fixed cells only, because standard cells are not on rows yet.
 foreach net {VDD VSS} {
   if {[catch {check_power_grid -net $net -floorplanning} message]} {
     lappend failures "power grid $net: $message"

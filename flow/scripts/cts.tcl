@@ -1,4 +1,4 @@
-# Clock tree at SS: H-tree to the clock gates, one buffer level under each gate, memories on the register tree
+# Clock tree at SS
 source $::env(SPD_SCRIPTS)/load.tcl
 load_checkpoint $::env(SPD_IN)
 set_thread_count $::env(NUM_THREADS)
@@ -10,7 +10,7 @@ source $::env(SPD_SCRIPTS)/trunk.tcl
 set tree_buffer BUFx12_ASAP7_75t_L
 set gate_size ICGx5_ASAP7_75t_L
 
-# Memory clock pins sit behind their wrappers' gates
+# Memory clock pins
 set memory_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -18,8 +18,8 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Insertion delay is balanced below by hand: the builder's own balancing adds
-# delay chains above the gates and took the latest register to 423 ps.
+# Insertion delay is balanced by hand further down, because the builder's own balancing
+# adds delay chains above the gates and took the latest register to 423 ps.
 set cluster_size 30
 set cluster_diameter 40
 clock_tree_synthesis -buf_list $tree_buffer -root_buf $tree_buffer \
@@ -62,7 +62,7 @@ proc upper_tree_buffers {net} {
   return $found
 }
 
-# Buffers from a gate down to its macro
+# Gate-to-macro buffers
 proc memory_tree_buffers {net} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -342,7 +342,7 @@ proc behind_gate {iterm} {
   }
 }
 
-# Registers behind a gate set the target
+# Target: mean gated latency
 set gated_total 0.0
 set gated_count 0
 set ungated {}

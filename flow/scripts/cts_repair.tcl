@@ -1,4 +1,4 @@
-# Timing repair with the clock tree: setup at SS, hold at FF with a margin
+# Repair after clock tree
 set ::clock_tree_built 1
 source $::env(SPD_SCRIPTS)/load.tcl
 load_checkpoint $::env(SPD_IN)
@@ -13,12 +13,14 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# Electrical repair
 repair_design
 detailed_placement
 
+# Setup and hold repair
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
-# One call stops short of the margin (final-02: -17.6 ps left); the next finishes it
+# One hold call stops short of the margin (final-02: -17.6 ps left), and the next finishes it.
 set hold_passes 3
 for {set pass 0} {$pass < $hold_passes} {incr pass} {
   repair_timing -hold -hold_margin $hold_margin
@@ -30,6 +32,7 @@ detailed_placement
 check_placement -verbose
 optimize_mirroring
 
+# Reports
 estimate_parasitics -placement
 foreach corner {SS FF} {
   report_checks -path_delay max -corner $corner -group_path_count 10 -fields {fanout cap slew} -digits 1 > $reports/cts_max_$corner.rpt

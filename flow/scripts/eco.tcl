@@ -1,4 +1,4 @@
-# ECO on the final database: clock, setup and hold repair, touched nets routed again, fill
+# ECO on the final database
 set ::clock_tree_built 1
 source $::env(SPD_SCRIPTS)/load.tcl
 load_checkpoint $::env(SPD_IN)
@@ -6,8 +6,9 @@ set_thread_count $::env(NUM_THREADS)
 source $::env(SPD_SCRIPTS)/trunk.tcl
 set reports $::env(SPD_OUT)
 set block [ord::get_db_block]
-# Nets routed again have no parasitics until the final extraction. The hold margin also
-# covers the 4 to 6 ps by which flat timing at the top reads worse.
+# The margins cover nets routed again, which have no parasitics until the final
+# extraction. The hold margin also covers the 4 to 6 ps by which flat timing at the top
+# reads worse.
 set setup_margin 10
 set hold_margin 10
 set start_time [clock seconds]
@@ -35,7 +36,7 @@ puts "before the ECO:"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Snapshot of wires, pins and cells, to find what the ECO touched and what the router changed
+# Wire, pin and cell snapshot
 proc wire_signature {net} {
   set wire [$net getWire]
   if {$wire eq "NULL"} {
@@ -426,10 +427,11 @@ while {[catch {tee -file $reports/detailed_route_$attempt.log \
 }
 check_antennas -report_file $reports/antenna.rpt
 
+# Fill
 filler_placement $fillers
 check_placement -verbose
 
-# Nets whose wires the ECO changed, against the final database
+# Wires changed by the ECO
 set changed {}
 set signal_nets 0
 foreach net [$block getNets] {

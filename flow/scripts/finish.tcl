@@ -1,4 +1,4 @@
-# Fill, supplies, the final database, DEF and netlist; then extracted timing at SS and FF
+# Fill and final views
 set ::clock_tree_built 1
 source $::env(SPD_SCRIPTS)/load.tcl
 load_checkpoint $::env(SPD_IN)

@@ -1,4 +1,4 @@
-# Floorplan: the frozen outline, macro row, pins
+# Floorplan, macros and pins
 source $::env(SPD_SCRIPTS)/load.tcl
 read_physical_libraries
 read_verilog $::env(SPD_NETLIST)
@@ -6,8 +6,8 @@ link_design $::env(SPD_TOP)
 
 set block [ord::get_db_block]
 
-# Outline fixed at RTL freeze: the core's row count is a setting, so that a later
-# netlist cannot move the block's edges
+# Outline fixed at RTL freeze. The core's row count is a setting, so that a later
+# netlist cannot move the block's edges.
 set row_height 0.27
 set site_width 0.054
 set cell_area 0.0
@@ -37,6 +37,7 @@ puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um (%
   $cell_area $macro_area $core_width $core_height \
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
+# Macro row and pins
 source $::env(SPD_SCRIPTS)/macros.tcl
 source $::env(SPD_SCRIPTS)/pins.tcl
 

@@ -1,4 +1,4 @@
-# Global route, then repair with its parasitics: setup at SS, hold at FF
+# Global route and repair
 set ::clock_tree_built 1
 source $::env(SPD_SCRIPTS)/load.tcl
 load_checkpoint $::env(SPD_IN)
@@ -51,9 +51,10 @@ foreach inst [$block getInsts] {
 }
 puts "trunk nets: $trunk_nets"
 
-# A quarter of each layer's tracks stays free for the detailed router
+# A quarter of each layer's tracks is kept free for the detailed router
 set_global_routing_layer_adjustment [join $signal_layers -] 0.25
 
+# Global route before repair
 global_route -congestion_report_file $reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
 puts "global route, before repair:"
@@ -105,6 +106,7 @@ for {set round 1} {$round <= $repair_rounds} {incr round} {
   }
 }
 
+# Reports
 estimate_parasitics -global_routing
 foreach corner {SS FF} {
   report_checks -path_delay max -corner $corner -group_path_count 10 -fields {fanout cap slew} -digits 1 > $reports/grt_max_$corner.rpt

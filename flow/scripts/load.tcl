@@ -1,11 +1,11 @@
-# Libraries, the previous stage's checkpoint and the constraints, for every OpenROAD stage
+# Common OpenROAD stage setup
 source $::env(SPD_SCRIPTS)/../settings.tcl
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
 set lef_dir $platform/lef
 set macros {fakeram_256x128 fakeram7_256x256 fakeram_256x64}
 
-# Corners: SS alone for placement; later stages name SS FF
+# Corners, SS unless named
 set corners {SS}
 if {[info exists ::env(SPD_CORNERS)]} {
   set corners $::env(SPD_CORNERS)
@@ -59,6 +59,7 @@ proc um {value} {
   return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
 
+# Checkpoint, constraints and wire parasitics
 proc load_checkpoint {odb} {
   read_db $odb
   read_sdc $::env(SPD_SDC)

@@ -1,9 +1,6 @@
-# Macro row along the north core edge
-# West to east: COV0 | channel | COEF0 HIST0 | centre channel | HIST1 COEF1 | channel | COV1.
-# Pins lie on the west edge (R0); MX keeps them west with the clock end south, R180
-# turns them east. Each channel faces two pin edges.
+# North macro row
 
-# Memories by master and lane, found by query
+# Memories by kind and lane
 set memory_kind [dict create fakeram7_256x256 cov fakeram_256x128 coef fakeram_256x64 hist]
 set memories [dict create]
 foreach inst [$block getInsts] {
@@ -23,7 +20,7 @@ foreach key {cov0 coef0 hist0 cov1 coef1 hist1} count {1 1 2 1 1 2} {
   }
 }
 
-# HIST A above HIST B, by instance name, $stack_gap apart
+# HIST A above HIST B
 proc hist_pair {instances} {
   return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $instances]
 }
@@ -57,7 +54,9 @@ if {$lane_channel < $minimum_channel || $centre_channel < $minimum_channel} {
   error "macros: channels of $lane_channel and $centre_channel um are below $minimum_channel um"
 }
 
-# Columns from west to east: {key orientation gap_before}
+# Columns from west to east: COV0, channel, COEF0 and HIST0, centre channel, HIST1 and
+# COEF1, channel, COV1. Pins lie on the west edge at R0. MX keeps them west with the
+# clock end south, and R180 turns them east, so that each channel faces two pin edges.
 set columns [list \
   [list cov0 R180 0.0] \
   [list coef0 MX $lane_channel] \

@@ -1,7 +1,8 @@
-# Power grid: M1/M2 rails, M5/M6 straps, M8/M9 mesh; M7 carries only via stacks
+# Power grid
 source $::env(SPD_SCRIPTS)/load.tcl
 read_db $::env(SPD_IN)
 
+# Supply nets
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
@@ -21,6 +22,7 @@ set mesh_pitch 21.6
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing 3.8 -pitch $mesh_pitch -offset 3.0
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing 2.0 -pitch $mesh_pitch -offset 5.0
 
+# Via stacks, the grid's only M7
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -38,6 +40,7 @@ define_pdn_grid -name memories -macro -cells $memory_cells -voltage_domains CORE
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_connect -grid memories -layers {M4 M5}
 
+# Build and check
 pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS

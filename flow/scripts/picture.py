@@ -1,4 +1,4 @@
-# Layout picture of the placed design from picture.tcl's boxes (klayout -zz)
+# Layout picture (klayout -zz)
 import pya
 
 boxes_path = boxes  # noqa: F821 (klayout -rd)

@@ -1,9 +1,10 @@
-# Boxes of the placed design for the layout picture: one line a box, "kind x0 y0 x1 y1" in um
+# Boxes for the layout picture
 source $::env(SPD_SCRIPTS)/load.tcl
 read_db $::env(SPD_IN)
 set block [ord::get_db_block]
 set file [open $::env(SPD_BOXES) w]
 
+# One line a box: kind x0 y0 x1 y1, in um
 proc put_box {file kind box} {
   puts $file [format "%s %.3f %.3f %.3f %.3f" $kind [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
 }

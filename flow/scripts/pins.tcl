@@ -1,6 +1,4 @@
 # Pin sides of the block
-# Probe hub west and event stream east, below the macro row; clock at the centre
-# of the south edge; each chain's scan pair on the south edge below its strip.
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set macro_row_bottom [um [[$block getCoreArea] yMax]]
@@ -12,11 +10,13 @@ foreach inst [$block getInsts] {
 set die_width [um [$die xMax]]
 set south_limit [expr {$macro_row_bottom - 2.0}]
 
+# Streams west and east
 set hub_pins [concat [get_ports {s_axis_*}] [get_ports rst_n]]
 set event_pins [get_ports {m_axis_*}]
 set_io_pin_constraint -pin_names $hub_pins -region [format "left:0-%.3f" $south_limit]
 set_io_pin_constraint -pin_names $event_pins -region [format "right:0-%.3f" $south_limit]
 
+# Clock and scan_en, south centre
 set centre [expr {$die_width / 2.0}]
 set clock_window 1.0
 set_io_pin_constraint -pin_names [get_ports clk] \
@@ -24,6 +24,7 @@ set_io_pin_constraint -pin_names [get_ports clk] \
 set_io_pin_constraint -pin_names [get_ports scan_en] \
   -region [format "bottom:%.3f-%.3f" [expr {$centre + 4.0}] [expr {$centre + 6.0}]]
 
+# Scan pairs under their strips
 set chains $scan_chains
 set strip [expr {$die_width / $chains}]
 set scan_window 2.0

@@ -1,4 +1,4 @@
-# Placement repair at SS: electrical repair, legalisation, setup repair
+# Placement repair at SS
 source $::env(SPD_SCRIPTS)/load.tcl
 load_checkpoint $::env(SPD_IN)
 set_thread_count $::env(NUM_THREADS)
@@ -21,12 +21,14 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 
+# Setup repair
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
 detailed_placement
 check_placement -verbose
 optimize_mirroring
 
+# Reports
 estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 10 -fields {fanout cap slew} -digits 1 > $reports/place_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.rpt
@@ -36,7 +38,7 @@ report_wns -digits 1
 report_worst_slack -min -digits 1
 report_design_area
 
-# Cells, areas and the Vt mix
+# Cell and area summary
 set block [ord::get_db_block]
 set counts [dict create cells 0 taps 0 macros 0 flops 0 gates 0 LVT 0 SLVT 0 RVT 0]
 set cell_area 0.0
@@ -81,7 +83,7 @@ puts $summary [format "setup WNS %.1f ps, TNS %.1f ps, worst hold %.1f ps (ideal
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
   [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 close $summary
-# Supplies of the buffers that repair added
+# Supply connections
 global_connect
 write_db $::env(SPD_OUT)/$::env(SPD_TOP).odb
 

@@ -1,6 +1,4 @@
-# Scan chains again by leaf cluster
-# Consecutive flops on one leaf buffer share their clock path, so pessimism removal
-# takes the derate off the shift path and it needs no hold buffer.
+# Scan restitch by leaf cluster
 set block [ord::get_db_block]
 
 proc driver_of {net} {
@@ -30,8 +28,7 @@ proc centre_of {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Chain ends: the net that feeds each chain's first SI, through the scan_in port's buffer,
-# and the pin or port that takes the last QN towards scan_out
+# Chain ends
 set heads {}
 set tails {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
@@ -76,7 +73,9 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   lappend tails $tail
 }
 
-# Flops by the leaf buffer that clocks them
+# Flops by the leaf buffer that clocks them. Consecutive flops on one leaf buffer share
+# their clock path, so pessimism removal takes the derate off the shift path and it
+# needs no hold buffer.
 set clusters [dict create]
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
@@ -193,7 +192,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 }
 puts "restitch: $inside_links of [expr {$flop_count - $scan_chains}] links between flops share a leaf buffer, [dict size $clusters] leaf buffers"
 
-# Buffers that served only an old link are left without loads
+# Buffers of old links removed
 set removed 0
 set destroyed [dict create]
 foreach net [lsort -unique $old_nets] {

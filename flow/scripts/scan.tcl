@@ -1,6 +1,4 @@
 # Scan flop swap
-# Every DFFHQN becomes the SDFH of its drive and Vt, SE on scan_en, SI open until
-# stitching; done in the database, since scan_replace crashes on this kit.
 source $::env(SPD_SCRIPTS)/load.tcl
 read_db $::env(SPD_IN)
 
@@ -12,6 +10,7 @@ if {$scan_enable eq "NULL"} {
   [$block findBTerm scan_en] connect $scan_enable
 }
 
+# Scan twin of each DFFHQN
 set flops {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -22,6 +21,8 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The swap is done in the database, because scan_replace crashes on this kit. SE goes
+# on scan_en, and SI stays open until stitching.
 foreach flop $flops {
   lassign $flop inst scan_master
   set name [$inst getName]

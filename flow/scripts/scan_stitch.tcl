@@ -1,6 +1,4 @@
 # Scan chains by placement
-# One vertical strip a chain, equal flop counts: north through the strip's west half,
-# back south through its east half. SDFH has only QN, so every stage inverts.
 set block [ord::get_db_block]
 
 proc centre_of {inst} {
@@ -40,6 +38,8 @@ if {$flop_count < $scan_chains} {
   error "scan_stitch: $flop_count scan flops for $scan_chains chains"
 }
 
+# One vertical strip a chain with equal flop counts, north through the strip's west half
+# and back south through its east half. SDFH has only QN, so every stage inverts.
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set first [expr {$chain * $flop_count / $scan_chains}]
   set last [expr {($chain + 1) * $flop_count / $scan_chains - 1}]
@@ -66,7 +66,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   puts "scan_stitch: chain $chain has [llength $strip] flops"
 }
 
-# The RTL's tie-low on scan_out may be left without loads
+# Unloaded tie-low cells removed
 foreach inst [$block getInsts] {
   if {![string match TIELO* [[$inst getMaster] getName]]} {
     continue

@@ -1,11 +1,11 @@
 #!/bin/sh
-# GDS of a finished stage: its DEF with the kit's cell layouts, streamed by klayout
+# GDS of a finished stage
 set -eu
 folder=$1
 top=$2
 platform=$FLOW_HOME/platforms/asap7
 
-# The technology's LEF paths count from the DEF's folder, or the GDS loses its vias
+# LEF paths count from the DEF's folder, or the GDS loses its vias
 lyt=$folder/$top.lyt
 python3 "$FLOW_HOME/util/generate_klayout_tech.py" \
   --template "$platform/KLayout/asap7.lyt" \

@@ -1,4 +1,4 @@
-# Synthesis of spd_engine for ASAP7 at the slow corner (Yosys, Tcl mode)
+# Synthesis at SS (Yosys)
 yosys -import
 
 set top $::env(SPD_TOP)
@@ -41,7 +41,7 @@ foreach lib $cell_libs {
   }
 }
 
-# Kit cells and macros as black boxes
+# Library cells as black boxes
 foreach lib [concat $cell_libs $macro_libs] {
   read_liberty -lib -overwrite $lib
 }
@@ -58,7 +58,7 @@ hierarchy -check -top $top
 yosys proc
 memory -nowiden
 
-# Coarse synthesis per unit; Booth multipliers and Kogge-Stone carry chains
+# Coarse synthesis, Booth, Kogge-Stone
 synth -top $top -run :fine -booth
 opt -fast -full
 memory_map
@@ -68,7 +68,7 @@ opt -fast
 chformal -remove
 delete t:\$print
 
-# Registers keep the names of their RTL signals
+# RTL register names kept
 splitnets
 yosys rename -wire {t:$_*DFF*}
 opt_clean -purge
@@ -79,7 +79,7 @@ opt
 
 setundef -zero
 
-# Logic: delay-driven mapping against the clock period
+# Delay-driven logic mapping
 set constraints $out/abc.constr
 set file [open $constraints w]
 puts $file "set_driving_cell BUFx2_ASAP7_75t_L"

@@ -1,4 +1,4 @@
-# Timing of the synthesised netlist at SS, ideal clock and no wires
+# Netlist timing at SS, ideal clock and no wires
 source $::env(SPD_SCRIPTS)/load.tcl
 read_physical_libraries
 read_verilog $::env(SPD_OUT)/$::env(SPD_TOP).v

@@ -1,4 +1,4 @@
-# Well taps and row ends; rows are cut 2 um around the macros
+# Well taps and row ends
 source $::env(SPD_SCRIPTS)/load.tcl
 read_db $::env(SPD_IN)
 

@@ -1,4 +1,4 @@
-# Hand-off timing of the routed block at one corner in one mode, with the SDC as the sign-off reads it
+# Hand-off timing at one corner in one mode
 
 set corner $::env(SPD_CORNER)
 set mode $::env(SPD_MODE)
@@ -12,7 +12,7 @@ source $::env(SPD_SCRIPTS)/load.tcl
 read_db $::env(SPD_IN)
 set_thread_count $::env(NUM_THREADS)
 
-# The port budgets count from the mean clock arrival, so the SDC comes after the parasitics
+# Parasitics before the SDC, because the port budgets count from the mean clock arrival
 read_spef $::env(SPD_SPEF)
 set ::SPD_FLOW 0
 read_sdc $::env(SPD_SDC)
@@ -24,9 +24,9 @@ if {[info exists ::env(SPD_SDC_OUT)]} {
   write_sdc -no_timestamp $::env(SPD_SDC_OUT)
 }
 
-# Shift: OpenSTA passes no clock edge through an ICG whose SE is held at 1, which leaves
-# every gated register untimed. Hold SE at 1 on the scan flops alone, so that each takes
-# SI as in shift, and leave the ICGs' SE free.
+# Shift holds SE at 1 on the scan flops alone, so that each takes SI, and leaves the
+# ICGs' SE free. OpenSTA passes no clock edge through an ICG whose SE is held at 1, which
+# would leave every gated register untimed.
 if {$mode eq "shift"} {
   unset_case_analysis [get_ports scan_en]
   set scan_enables {}
@@ -51,7 +51,7 @@ set name $reports/${mode}_$corner
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {fanout cap slew} -digits 1 > ${name}_setup.rpt
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -fields {fanout cap slew} -digits 1 > ${name}_hold.rpt
 
-# Worst setup and hold path of every port
+# Worst path of every port
 set ports ${name}_ports.rpt
 file delete $ports
 foreach port [get_ports -filter "direction == input"] {

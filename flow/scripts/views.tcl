@@ -1,4 +1,4 @@
-# Liberty model and abstract at one corner
+# Liberty and abstract, one corner
 
 # One corner a run: with several loaded, the fast model gets the slow clock-to-output.
 set corner $::env(SPD_CORNER)

@@ -1,4 +1,6 @@
-# spd_engine constraints, modes func and shift (SPD_MODE); times in ps, loads in fF
+# spd_engine constraints, in ps and fF
+
+# Mode
 if {[info exists ::SPD_MODE]} {
   set mode $::SPD_MODE
 } elseif {[info exists ::env(SPD_MODE)]} {
@@ -38,7 +40,7 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The memories have a typical view only, so they take 10% each way.
+# 10% each way on the memories, because their view is typical only
 set memories [get_lib_cells {*/fakeram_256x128 */fakeram7_256x256 */fakeram_256x64}]
 set_timing_derate -early 0.90 -cell_delay $memories
 set_timing_derate -late 1.10 -cell_delay $memories
@@ -69,10 +71,10 @@ if {$in_flow} {
   set_false_path -setup -from [get_ports scan_en]
 } else {
   if {$mode eq "func"} {
-    # Functional mode and capture: scan enable is low.
+    # Functional mode and capture: scan_en low
     set_case_analysis 0 [get_ports scan_en]
   } else {
-    # Scan shift: scan enable is high, so every scan flop takes SI and every ICG is open.
+    # Shift: scan_en high, so every scan flop takes SI and every ICG is open
     set_case_analysis 1 [get_ports scan_en]
   }
 }
