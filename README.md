@@ -136,8 +136,8 @@ commit 0e0c274, with the flow to global placement running beside the function st
 
 ## Open
 
-- Release 1.0 is not made: the release run (`make signoff` from an empty `build/` and
-  `signoff run signoff/spd_engine.toml --release` on its database) has not been run.
+- Release 1.0 is not declared: the `--release` run passes (Release 1.0), but a
+  `make signoff` that runs every stage at one commit has not been made.
 - The flow and check scripts' comments were rewritten after final-08 (comments only, no
   command changed), so a `make signoff` at HEAD runs every stage again.
 - The ECO's own router ends with markers on the clock trunk nets that it routes again
@@ -158,5 +158,9 @@ commit 0e0c274, with the flow to global placement running beside the function st
 
 ## Release 1.0
 
-Not made. final-08 gives SIGNOFF PASS at 41fcb33; the release run, a `make signoff` from
-an empty `build/` followed by `signoff run signoff/spd_engine.toml --release`, is next.
+The release run (`runs/release-1.0.rst`): `signoff run signoff/spd_engine.toml --release`
+at commit eb81526 on final-08's database (ECO of 41fcb33) gives SIGNOFF PASS with 28
+checks, the record check included. Its database rests on stages built from an empty
+`build/` at bf04c34 and reused by content, the lock reads N/A in that clone, and one
+uninterrupted `make signoff` at a single commit has still to be run, so release 1.0 is
+not yet declared.
