@@ -22,7 +22,7 @@ export SPD_TOP := $(TOP)
 export SPD_SCRIPTS := $(SCRIPTS)
 export SPD_SDC := $(SDC)
 export SPD_MODE := func
-export TMPDIR := $(CURDIR)/$(FLOW)/tmp
+export TMPDIR := $(abspath $(FLOW))/tmp
 
 OPENROAD := openroad -exit -no_init -threads $(NUM_THREADS)
 

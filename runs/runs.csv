@@ -26,3 +26,4 @@ final-08,final,-2.2,-4.0,1.7,0,0,26796,,RTL 73f7cfc flow bf04c34 (trunk kept abo
 final-08-eco1,eco,10.6,0.0,8.7,0,0,26797,121089,ECO of bf04c34 on final-08; insertion delay 317.8 ps at SS; SIGNOFF FAIL on electrical alone (6 pins of one 57-load net at 321.9 ps at FF)
 final-08-eco2,eco,-1.6,-1.6,8.7,0,,,,ECO of e087a11 on final-08; three drivers resized for slew over 300 ps; two rerouted nets at 341.5 and 326.4 ps; stopped before sign-off
 final-08-eco3,eco,10.1,0.0,8.7,0,0,26797,121089,ECO of 41fcb33 on final-08; one driver resized (net over 320 ps); insertion delay 317.8 ps at SS; make signoff PASS; SIGNOFF PASS 27 checks
+synth-02,synth,,,,,,,112567,sort after splitnets; three runs give one netlist

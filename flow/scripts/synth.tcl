@@ -68,8 +68,10 @@ opt -fast
 chformal -remove
 delete t:\$print
 
-# RTL register names kept
+# RTL register names kept. splitnets adds its wires in address order: sorted, the
+# netlist repeats exactly.
 splitnets
+sort
 yosys rename -wire {t:$_*DFF*}
 opt_clean -purge
 
@@ -101,6 +103,7 @@ flatten
 opt_clean -purge
 hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
 splitnets
+sort
 opt_clean -purge
 
 tee -o $out/synth_check.txt check
