@@ -198,8 +198,8 @@ dict for {name net} $split_nets {
 puts "leaf clock nets split: $split_count"
 
 # Insertion delay: a cluster buffer whose registers' clock arrives later than
-# $insertion_ceiling_ps at SS gets a copy of its own driver, beside that driver and on
-# the same gate's net. In final-04 the 30 registers of one cluster 60 um from its gate
+# $insertion_ceiling_ps at SS gets a copy of its own driver, at the centre of the late
+# clusters and on the same gate's net. In final-04 the 30 registers of one cluster 60 um from its gate
 # arrived at 345 to 355 ps behind a buffer that drove six such clusters (33 fF, 99 ps
 # edge at the cluster buffer), against a limit of 350 ps and a next latest of 328 ps.
 # The copy's net keeps the default width: with the trunk rule, the incremental global
@@ -237,7 +237,17 @@ dict for {name upper} $late_uppers {
   if {[llength $inputs] >= [llength [[[$upper findITerm Y] getNet] getITerms]] - 1} {
     continue
   }
-  clone_clock_buffer $upper $inputs [centre_um $upper]
+  # At the late clusters' centre: in final-10 one driver 45 um west of its
+  # gate fed four clusters 45 to 55 um east of it, beside the gate, and a copy at the
+  # driver kept that detour (352.5 ps at SS).
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach input $inputs {
+    lassign [centre_um [$input getInst]] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  clone_clock_buffer $upper $inputs [list [expr {$sum_x / [llength $inputs]}] [expr {$sum_y / [llength $inputs]}]]
   puts "late clusters of $name: [llength $inputs] on a copy of it"
   incr late_count [llength $inputs]
 }
