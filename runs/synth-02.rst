@@ -35,6 +35,10 @@ run                                   netlists            checksums (``spd_engin
 ``sort`` after ``splitnets``, three   3 equal             22d5717a (all three)
 ====================================  ==================  =============================
 
-Cell counts and the synthesis log are unchanged but for the ``sort`` lines. Not checked:
-whether the netlist is the same in a checkout at another path; the later stages' own
-repeatability at a fixed thread count, which the build relies on.
+Cell counts and the synthesis log are unchanged but for the ``sort`` lines. final-10's
+``make signoff`` of 31a4da7, in a clean clone at another path, gave the same netlist
+(22d5717a), and ``make scan`` of 31a4da7 into a separate folder gave floorplan, taps, grid
+and scan databases byte-equal to final-10's.
+
+Not checked: whether global placement and the later stages repeat at a fixed thread
+count; no stage from global placement on was run twice on one input.
