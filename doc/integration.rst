@@ -8,10 +8,12 @@ reset, the probe-hub stream on the west edge, the event stream on the east edge 
 test ports on the south edge. Signals are routed on M1 to M7 inside the block, and the
 supplies come in on M9.
 
-The figures below come from the run final-08, ``make signoff`` of commit 41fcb33 in a
-clean clone, in ``build/flow/eco``. Its whole sign-off gives SIGNOFF PASS, and every step of ``make signoff`` passes. Each table names
-the run that made its figures: the sign-off of that database, the project's own checks on
-it, or the hand-off build (``make handoff``) from it.
+The figures below come from the run final-10b, ``make signoff`` of commit 6baa4ec in a
+clean clone, in ``build/flow/eco``; its stages up to the final database were built from
+an empty ``build/`` at 31a4da7 (final-10). Its whole sign-off gives SIGNOFF PASS, and every
+step of ``make signoff`` passes. Each table names the run that made its figures: the
+sign-off of that database, the project's own checks on it, or the hand-off build
+(``make handoff``) from it.
 
 Views
 =====
@@ -99,19 +101,19 @@ with the late derate of 5% and the SDC's driver (BUFx4) on the pin, by
 ======  =========  =========  ==========  =========  ==================================
 corner  mean       minimum    maximum     limit      run
 ======  =========  =========  ==========  =========  ==================================
-SS      263.4 ps   233.7 ps   317.8 ps    350 ps     final-08, project check
-FF      167.5 ps   146.4 ps   212.9 ps    none       final-08, project check
+SS      271.7 ps   238.5 ps   333.2 ps    350 ps     final-10b, project check
+FF      174.3 ps   151.6 ps   214.9 ps    none       final-10b, project check
 ======  =========  =========  ==========  =========  ==================================
 
-The minimum is the clock pin of one of lane 1's history memories, and the maximum one of
-lane 0's covariance product registers. The port budgets count from the mean, which is what the
+The minimum is the clock pin of lane 0's covariance memory, and the maximum one of lane
+0's covariance product registers. The port budgets count from the mean, which is what the
 neighbours balance to.
 
 ============================================  ========  =======  ==================
 figure                                        value     limit    run
 ============================================  ========  =======  ==================
-skew of the port registers at SS              38.1 ps   45.5 ps  final-08, sign-off
-worst clock pin slew at TT                    53.6 ps   60 ps    final-08, sign-off
+skew of the port registers at SS              23.3 ps   45.5 ps  final-10b, sign-off
+worst clock pin slew at TT                    45.2 ps   60 ps    final-10b, sign-off
 ============================================  ========  =======  ==================
 
 The timing models carry the tree as ``min_clock_tree_path`` and ``max_clock_tree_path``
@@ -121,8 +123,8 @@ derates:
 ======  ======================  ======================  ==============================
 corner  min_clock_tree_path     max_clock_tree_path     run
 ======  ======================  ======================  ==============================
-SS      191.3 ps                280.7 ps                hand-off of final-08
-FF      125.1 ps                194.2 ps                hand-off of final-08
+SS      195.7 ps                295.5 ps                hand-off of final-10b
+FF      129.9 ps                196.3 ps                hand-off of final-10b
 ======  ======================  ======================  ==============================
 
 These are smaller than the table above by the driver's delay (about 26 ps at SS) and the
@@ -157,16 +159,18 @@ derates, against the sign-off of the same database:
 =====  ======  ============  ==========  ==================  =================
 mode   corner  setup         hold        sign-off setup      sign-off hold
 =====  ======  ============  ==========  ==================  =================
-func   SS      +10.1 ps      +31.2 ps    +10.1 ps            +31.2 ps
-func   FF      +189.9 ps     +8.7 ps     +189.9 ps           +8.7 ps
-shift  SS      +4,931.4 ps   +31.2 ps    +6,537.9 ps         +31.2 ps
-shift  FF      +5,695.2 ps   +8.7 ps     +6,710.9 ps         +8.7 ps
+func   SS      +9.4 ps       +7.9 ps     +9.4 ps             +7.9 ps
+func   FF      +208.7 ps     +2.5 ps     +208.7 ps           +2.5 ps
+shift  SS      +4,703.5 ps   +20.3 ps    +6,593.6 ps         +7.9 ps
+shift  FF      +5,661.0 ps   +4.8 ps     +6,729.7 ps         +2.5 ps
 =====  ======  ============  ==========  ==================  =================
 
-The hand-off figures are from the hand-off views of final-08 and the sign-off figures
+The hand-off figures are from the hand-off views of final-10b and the sign-off figures
 from its sign-off. The functional figures agree. In shift the hand-off reports add the
 paths that the sign-off's figures do not show: ``scan_en`` to the ICGs (the setup
-figures).
+figures). Both worst hold paths start at inputs (``m_axis_tready`` at SS, ``s_axis_tlast``
+at FF); the hand-off's shift SDC counts input delays from another reference register
+(``u_events.resp_busy``), so its shift hold figures read higher than the sign-off's.
 
 Timing models
 =============
@@ -188,10 +192,10 @@ output loads and the derates. The models therefore:
 that corner under the same conditions, computed in the same process from the database
 and its parasitics: each output's arrival at its SDC load, and for each input the worst
 of arrival, capture latency and setup or hold time over its endpoints. The views of
-final-08 agree within 0.05 ps, against a tolerance of 1 ps.
+final-10b agree within 0.05 ps, against a tolerance of 1 ps.
 
 The arcs count from the edge at the ``clk`` pin, so they include the block's insertion
-delay. An input must hold for up to 122 ps at SS (103 ps at FF) after the edge reaches
+delay. An input must hold for up to 177 ps at SS (123 ps at FF) after the edge reaches
 the pin, which a neighbour whose registers are clocked with this block's, one insertion
 delay after the pin, meets by construction.
 
@@ -237,11 +241,11 @@ odd number:
 =======================  =======  ==========================  ==========================
 chains                   flops    scan_out against scan_in    run
 =======================  =======  ==========================  ==========================
-1, 2, 3, 5, 6, 7         1,362    same polarity               final-08, project check
-0, 4                     1,361    inverted                    final-08, project check
+1, 2, 3, 5, 6, 7         1,362    same polarity               final-10b, project check
+0, 4                     1,361    inverted                    final-10b, project check
 =======================  =======  ==========================  ==========================
 
-``make check-scan`` flushed 256 bits through every chain of final-08's netlist, which is
+``make check-scan`` flushed 256 bits through every chain of final-10b's netlist, which is
 the hand-off netlist, at 100 MHz with no mismatch. The ATPG tool reads each flop's
 polarity from the netlist.
 
@@ -255,9 +259,9 @@ frame every Nth, quarter load has 128 channels enabled, and idle has no frames.
 =======  ===========  ===========  ================  =======================  ==========
 load     total        memories     standard cells    share of full load       run
 =======  ===========  ===========  ================  =======================  ==========
-full     49.78 mW     27.05 mW     22.72 mW          100%                     final-08
-quarter  27.46 mW     19.21 mW     8.26 mW           36.34% (limit 40%)       final-08
-idle     18.09 mW     16.57 mW     1.52 mW           6.69% (limit 15%)        final-08
+full     50.66 mW     27.04 mW     23.62 mW          100%                     final-10b
+quarter  27.73 mW     19.20 mW     8.53 mW           36.10% (limit 40%)       final-10b
+idle     18.14 mW     16.57 mW     1.58 mW           6.67% (limit 15%)        final-10b
 =======  ===========  ===========  ================  =======================  ==========
 
 The limits apply to standard-cell power. The memories' share is what their typical-only
@@ -284,8 +288,8 @@ VSS    6.62 + 21.6 k um, k = 0 to 11         12
 ======  ===================  =======  ==========================
 rail    static drop          limit    run
 ======  ===================  =======  ==========================
-VDD     0.52% (3.65 mV)      2%       final-08, sign-off
-VSS     0.53% (3.74 mV)      2%       final-08, sign-off
+VDD     0.52% (3.66 mV)      2%       final-10b, sign-off
+VSS     0.58% (4.05 mV)      2%       final-10b, sign-off
 ======  ===================  =======  ==========================
 
 The sign-off feeds each net ideally over the whole length of its twelve M9 straps. The

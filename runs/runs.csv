@@ -27,3 +27,7 @@ final-08-eco1,eco,10.6,0.0,8.7,0,0,26797,121089,ECO of bf04c34 on final-08; inse
 final-08-eco2,eco,-1.6,-1.6,8.7,0,,,,ECO of e087a11 on final-08; three drivers resized for slew over 300 ps; two rerouted nets at 341.5 and 326.4 ps; stopped before sign-off
 final-08-eco3,eco,10.1,0.0,8.7,0,0,26797,121089,ECO of 41fcb33 on final-08; one driver resized (net over 320 ps); insertion delay 317.8 ps at SS; make signoff PASS; SIGNOFF PASS 27 checks
 synth-02,synth,,,,,,,112567,sort after splitnets; three runs give one netlist
+final-09,final,-7.6,-83.3,7.7,0,0,26790,,make signoff of 09c4069 from an empty build in a clean clone; netlist of the unsorted order (112,567 cells); ECO stage killed for memory beside another run
+final-10,final,7.1,0.0,5.6,0,0,26895,,make signoff of 31a4da7 from an empty build in a clean clone; netlist 113,836 cells; grt met in 2 repair rounds
+final-10,eco,9.4,0.0,2.5,0,0,,122360,ECO of 31a4da7 on final-10; SIGNOFF PASS 28 checks; make signoff FAIL on insertion delay (352.5 ps at SS)
+final-10b,eco,9.4,0.0,2.5,0,0,26895,122360,ECO of 6baa4ec on final-10's stages; late clusters' copy at their centre; insertion delay 333.2 ps at SS; make signoff PASS; SIGNOFF PASS 28 checks; --release PASS

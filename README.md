@@ -10,49 +10,52 @@ on a 64-bit AXI4-Stream output. Every Nth frame a covariance unit updates each c
 covariance with its next seven neighbours, which firmware reads back. One clock, 1.1 GHz
 (909 ps) at SS; eight kit SRAM macros; full scan.
 
-![routed block](runs/final-08.png)
+![routed block](runs/final-10b.png)
 
-**State.** The hand-off database is final-08: `make signoff` at commit 41fcb33 in a clean
-clone with an empty HOME, in `build/flow/eco`. Its whole sign-off ends in **SIGNOFF PASS (27 checks pass; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record)**,
-and every project step of `make signoff` passes (`runs/final-08.rst`). The stages up to the
-final database were built from an empty `build/` at bf04c34 and reused by their content
-stamps at 41fcb33, whose changes touch only the ECO stage. The figures below come from that
-run unless a row names another.
+**State.** The hand-off database is final-10b: `make signoff` at commit 6baa4ec in a clean
+clone with an empty HOME, in `build/flow/eco`. The whole sign-off ends in **SIGNOFF PASS
+(28 checks pass, the lock included; not applicable: frozen, antenna, rebuilt, levels,
+faults, record)**, every project step of `make signoff` passes, and `signoff run
+--release` on that database passes (`runs/release-1.0.rst`). The stages
+up to the final database were built from an empty `build/` at 31a4da7 (final-10) and kept
+their content stamps at 6baa4ec, whose change touches only the ECO stage
+(`runs/final-10.rst`), so release 1.0 is not yet declared (Release 1.0). The figures below
+come from final-10b unless a row names another run.
 
 **RTL freeze.** The outline was frozen at commit `33506a6` (13,595 um2 of standard cells
 and 11,204 um2 of memories at 54%, core 263.25 x 175.50 um, die 266.49 x 177.66 um) and is
 now fixed in the floorplan's settings. Later RTL changes, each with its report as the
 reason: commit 5c19a21 (final-04's worst path, `runs/final-04-paths.txt`) and 73f7cfc
-(quarter load, `runs/power-02.rst`). The RTL synthesises to 112,567 cells and fills 53.4%
-of the frozen outline at the floorplan.
+(quarter load, `runs/power-02.rst`). The RTL synthesises to 113,836 cells and fills 53.86%
+of the frozen outline at the floorplan (final-10).
 
 ## Targets and results
 
-| target | limit | measured (final-08) | run | state |
+| target | limit | measured (final-10b) | run | state |
 |---|---|---|---|---|
-| setup at SS, 0.63 V, 100 C | WNS >= 0 at 909 ps | +10.1 ps | sign-off `slack` | closed |
-| hold at FF | WNS >= 0 | +8.7 ps | sign-off `slack` | closed |
-| setup and hold, scan shift | WNS >= 0 at 10 ns | setup +6,537.9 ps; hold +31.2 ps at SS, +8.7 ps at FF | sign-off `slack` | closed |
+| setup at SS, 0.63 V, 100 C | WNS >= 0 at 909 ps | +9.4 ps | sign-off `slack` | closed |
+| hold at FF | WNS >= 0 | +2.5 ps, input `s_axis_tlast` to `u_frontend.skid_last` | sign-off `slack` | closed |
+| setup and hold, scan shift | WNS >= 0 at 10 ns | setup +6,593.6 ps; hold +7.9 ps at SS, +2.5 ps at FF | sign-off `slack` | closed |
 | clock uncertainty, derates | 27 ps setup, 8 ps hold, 5% OCV | in `flow/sdc/spd_engine.sdc`; sign-off `sdc` passes | sign-off | closed |
-| port budgets and port skew | 360 ps west, 430 ps east; skew at most 45.5 ps | output setup and hold pass; port skew 38.1 ps at SS | sign-off `clocks` | closed |
-| clock insertion delay | <= 350 ps at SS | mean 263.4 ps, maximum 317.8 ps; at FF 167.5 / 212.9 ps | `make check-insertion` on the extracted SPEF | closed |
-| clock pin slew | <= 60 ps at TT | 53.6 ps worst; 0 of 10,894 pins over | sign-off `clocks` | closed |
-| standard-cell power, idle / full | <= 15% | 6.69% (1.52 of 22.72 mW) | `make check-power` | closed |
-| standard-cell power, quarter / full | <= 40% | 36.34% (8.26 of 22.72 mW) | `make check-power` | closed |
+| port budgets and port skew | 360 ps west, 430 ps east; skew at most 45.5 ps | output setup and hold pass; port skew 23.3 ps at SS | sign-off `clocks` | closed |
+| clock insertion delay | <= 350 ps at SS | mean 271.7 ps, maximum 333.2 ps; at FF 174.3 / 214.9 ps | `make check-insertion` on the extracted SPEF | closed |
+| clock pin slew | <= 60 ps at TT | 45.2 ps worst; 0 of 10,894 pins over | sign-off `clocks` | closed |
+| standard-cell power, idle / full | <= 15% | 6.67% (1.58 of 23.62 mW) | `make check-power` | closed |
+| standard-cell power, quarter / full | <= 40% | 36.10% (8.53 of 23.62 mW) | `make check-power` | closed |
 | flops behind an ICG | >= 90% | 99.92% (10,885 of 10,894) | `make check-gating` | closed |
-| SLVT share of cells | <= 25% | 15.56% (18,843 of 121,089) | `make check-vt` | closed |
-| outline | 1.5:1, 54% start | die 266.49 x 177.66 um (47,344.6 um2, goal at most 47,345); 57.70% at the end | sign-off `goals`, `scripts/utilisation.tcl` | closed |
+| SLVT share of cells | <= 25% | 18.20% (22,270 of 122,360) | `make check-vt` | closed |
+| outline | 1.5:1, 54% start | die 266.49 x 177.66 um (47,344.6 um2, goal at most 47,345); 53.86% at the floorplan, 57.92% at the end | sign-off `goals`, `make check-floorplan`, `scripts/utilisation.tcl` | closed |
 | routing | M1 to M7, no violation | 0 router markers in the sign-off's own check, 0 nets above M7, 0 opens, 0 shorts | sign-off `routing` | closed |
 | DRC, LVS | no class beyond a stock block's | DRC: 0 markers beyond the stock classes (258 rules, 98 of 486 windows); LVS 7 of 7, 0 opens, 0 shorts | sign-off `drc`, `lvs` | closed |
-| static IR drop | <= 2% per rail | 0.52% on VDD (3.65 mV), 0.53% on VSS (3.74 mV); an estimate, from the assumed memory power | sign-off `ir` | closed |
-| slew, capacitance, port buffers | Liberty and SDC limits | 0 pins over; worst slew 313.0 ps at FF (320 ps), worst load 16.2 fF (23.04 fF); every port buffered | sign-off `electrical` | closed |
+| static IR drop | <= 2% per rail | 0.52% on VDD (3.66 mV), 0.58% on VSS (4.05 mV); an estimate, from the assumed memory power | sign-off `ir` | closed |
+| slew, capacitance, port buffers | Liberty and SDC limits | 0 pins over; worst slew 311.4 ps at FF (320 ps), worst load 19.3 fF (23.04 fF); every port buffered | sign-off `electrical` | closed |
 | equivalence, RTL against layout | every point proved | equiv 6 of 6; rtl 7 of 7 | sign-off | closed |
 | event latency | <= 21 cycles | 12 cycles | sign-off bench, all runs | closed |
 | ordinary frame | <= 256 cycles | 256 | sign-off bench | closed |
 | covariance frame | <= 512 cycles | 512 | sign-off bench | closed |
-| cells | about 115,000 (planned size, corrected); ceiling 230,000 | 121,089 placed; 112,567 after synthesis | sign-off `size`, synthesis | closed |
+| cells | about 115,000 (planned size, corrected); ceiling 230,000 | 122,360 placed; 113,836 after synthesis | sign-off `size`, synthesis | closed |
 | full scan | eight chains, 100 MHz shift | 8 chains of 1,361 or 1,362 flops (10,894), 0 mismatched bits of 8 x 256 at 100 MHz | `make check-scan` | closed |
-| `make signoff` from a clean checkout | SIGNOFF PASS and every script | final-08 at 41fcb33: PASS, 14 of 14 steps, SIGNOFF PASS | `make signoff` | closed |
+| `make signoff` from a clean checkout | SIGNOFF PASS and every script | final-10b at 6baa4ec: PASS, 14 of 14 steps, SIGNOFF PASS; from an empty `build/`, final-10 at 31a4da7 failed insertion delay (352.5 ps) | `make signoff` | open: the passing run reused final-10's stages up to the final database |
 
 Timing on paths to or from a memory pin, memory power and IR drop rest on the kit's
 typical-only memory views (derated by 10% in the SDC), so they are estimates. The power
@@ -69,13 +72,14 @@ Function figures are from the RTL at HEAD (unchanged since 73f7cfc but for comme
 | committed cases equal the generator's | 22 files match | `python3 model/gen_cases.py --check` |
 | bench on RTL, 11 runs | all pass; frame 256 cycles, covariance frame 512, event latency 12 | `signoff run signoff/spd_engine.toml --only design,bench --out build/signoff_bench` |
 | coverage | 100% of lines (920), 100% of branches (249) | `--only coverage` |
-| mutants | 28 of 30 caught, 20 of 20 in control logic; survivors 0 and 14 | sign-off `mutants` of final-08 |
+| mutants | 28 of 30 caught, 20 of 20 in control logic; survivors 0 and 14 | sign-off `mutants` of final-10b |
 | lane monitors, 11 runs | all pass; each assertion seen to fail on its mutant (0, 14) | `scripts/run_bench.sh` |
 | four-state reset simulation (Icarus) | no unknown control output in 2,892 cycles | `make check-four-state` |
 | bench at `LANES` = 4, with the lane monitors | 11 of 11 runs pass | `make check-lanes4` |
-| gate simulation, synthesised and ECO netlists of final-08 | 22 of 22 runs pass (11 on each netlist) | sign-off `gatesim` of final-08 |
-| scan flush through eight chains, final-08's netlist | 8 chains of 1,361 or 1,362 flops (10,894), 0 mismatched bits of 8 x 256 at 100 MHz | `make check-scan CHECK_SCAN=build/flow/eco/spd_engine.odb` |
-| hand-off views of final-08 | Liberty at SS, TT and FF within 0.05 ps of the block on all 336 arcs (tolerance 1 ps); LEF, SDC and netlist match | `make handoff` in `make signoff` |
+| gate simulation, synthesised and ECO netlists of final-10b | 22 of 22 runs pass (11 on each netlist) | sign-off `gatesim` of final-10b |
+| scan flush through eight chains, final-10b's netlist | 8 chains of 1,361 or 1,362 flops (10,894), 0 mismatched bits of 8 x 256 at 100 MHz | `make check-scan CHECK_SCAN=build/flow/eco/spd_engine.odb` |
+| hand-off views of final-10b | Liberty at SS, TT and FF within 0.05 ps of the block on all 336 arcs (tolerance 1 ps); LEF, SDC and netlist match | `make handoff` in `make signoff` |
+| synthesis repeats | three runs, one netlist; the same in a clone at another path; global placement byte-equal in two clones | `runs/synth-02.rst` |
 
 Mutants 0 and 14 survive in the sign-off, and no port signal differs in any cycle of any
 run for either. Mutant 0 sets the reset value of lane 1's copy of `WSHIFT` to 8: the copy
@@ -131,25 +135,29 @@ Python 3 with NumPy, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_H
 `build/` is best made a link to a folder under `/var/cache`; the flow redoes a stage when
 the content of its inputs changes.
 
-CI (`.ci/run` on a clean clone with an empty HOME) passed in 1,187 s of wall time at
-commit 0e0c274, with the flow to global placement running beside the function steps.
+CI (`.ci/run` on a clean clone with an empty HOME) passed in 1,083 s of wall time at
+commit 09c4069, with the flow to global placement running beside the function steps; at
+31a4da7 it passed in 1,301 s beside two `make signoff` runs on the same machine.
 
 ## Open
 
-- Release 1.0 is not declared: the `--release` run passes (Release 1.0), but a
-  `make signoff` that runs every stage at one commit has not been made.
-- The flow and check scripts' comments were rewritten after final-08 (comments only, no
-  command changed), so a `make signoff` at HEAD runs every stage again.
-- The ECO's own router ends with markers on the clock trunk nets that it routes again
-  (133 at 41fcb33, of the trunk rule's spacing, rect-only and end-of-line kinds); the
-  sign-off's router check, which holds those nets to the LEF's spacing, finds none, and
-  DRC and LVS pass. Its 64 iterations spend about 15 minutes on them.
-- The stages before the ECO were built at bf04c34 from an empty `build/` and reused by
-  content at 41fcb33. A `make signoff` that runs every stage at 41fcb33 has not been made.
+- `make signoff` from an empty `build/` at one commit has not passed. final-10 (31a4da7)
+  built every stage and missed insertion delay (352.5 ps against 350 ps); the ECO fix at
+  6baa4ec passed as final-10b on final-10's stages. final-09 (09c4069) lost its ECO stage
+  to the kernel's memory limit beside another run. A run from an empty `build/` at HEAD
+  takes about three hours at 8 threads.
+- Hold at FF has 2.5 ps, on the input `s_axis_tlast` to `u_frontend.skid_last` (final-08:
+  8.7 ps, between registers). That margin rests on the port's input delay in the SDC.
+- Stage repeatability was seen from synthesis to global placement (byte-equal databases
+  in two clones, `runs/synth-02.rst`); the stages after it were not run twice on one input.
+- The ECO's own router can end with markers on the clock trunk nets that it routes again
+  (133 at 41fcb33, of the trunk rule's spacing; 0 in final-10b); the sign-off's router
+  check, which holds those nets to the LEF's spacing, found none in either, and DRC and
+  LVS pass. Its iterations spent about 15 minutes on them in final-08.
 - A fanout bound of 32 loads in repair_design was tried (final-05a) and withdrawn: it
   built trees of weak buffers on the lanes' operand nets, and global route read -46.5 ps
   after repair. Nets of 32 loads and more stay, listed with their slews in
-  `runs/final-08-fanout-SS.txt` and `-FF.txt`.
+  `runs/final-10b-fanout-SS.txt` and `-FF.txt`.
 - Mutants 0 and 14 survive in the sign-off; the lane monitors catch them in the
   project's own benches (Verification).
 - Figures that rest on the memories' typical-only views are estimates: setup and hold on
@@ -159,8 +167,8 @@ commit 0e0c274, with the flow to global placement running beside the function st
 ## Release 1.0
 
 The release run (`runs/release-1.0.rst`): `signoff run signoff/spd_engine.toml --release`
-at commit eb81526 on final-08's database (ECO of 41fcb33) gives SIGNOFF PASS with 28
-checks, the record check included. Its database rests on stages built from an empty
-`build/` at bf04c34 and reused by content, the lock reads N/A in that clone, and one
-uninterrupted `make signoff` at a single commit has still to be run, so release 1.0 is
-not yet declared.
+at commit 8cb71d0 on final-10b's database (ECO of 6baa4ec) gives **SIGNOFF PASS (29
+checks pass, the lock and the record included)**. Its figures were compared with this
+README line by line and match. Release 1.0 is not declared: the database rests on stages
+reused by content from final-10's empty build at 31a4da7, and one uninterrupted `make
+signoff` from an empty `build/` at a single commit has still to pass.
