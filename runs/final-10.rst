@@ -35,9 +35,9 @@ each output, ps)::
   clkbuf_clone_0                    (144.3, 132.8)  282.9
   clkbuf_leaf_5 (30 registers)      (198.6, 151.7)  342.6
 
-The tree stage had put ``clkbuf_far_612919`` at (146.4, 131.1), 45 um west of lane 1's
-stage-1 gate, for the gate's far cluster buffers. It drove seven of them: three west of
-it and four 45 to 55 um east, beside the gate. Those four were the late clusters, and
+The tree stage had put ``clkbuf_far_612919`` at (146.4, 131.1), 40 um west and 20 um
+north of lane 1's stage-1 gate, for the gate's far cluster buffers. It drove seven of
+them: three within 30 um of it and four 44 to 53 um east of it, beside the gate. Those four were the late clusters, and
 the ECO gave them a copy of that driver placed beside the driver, so their clock still
 went 60 um west and 70 um back east. At the final database the register read 352.3 ps;
 after the ECO, 352.5 ps.
@@ -87,6 +87,6 @@ Not checked
 final-10b is not one uninterrupted ``make signoff`` from an empty ``build/``: its stages
 up to the final database came from final-10 at 31a4da7, whose inputs to those stages are
 the same content at 6baa4ec. Synthesis and the stages up to scan were seen to repeat
-exactly (``runs/synth-02.rst``); no stage from global placement on was run twice on one
-input. final-09's ECO was not run again. The ECO's own router ended at 0 markers in
+exactly up to global route (``runs/synth-02.rst``); detailed route and the final stage
+were not run twice on one input. final-09's ECO was not run again. The ECO's own router ended at 0 markers in
 final-10b (6 at its last-but-one iteration); the sign-off's router check also reads 0.

@@ -40,5 +40,9 @@ Cell counts and the synthesis log are unchanged but for the ``sort`` lines. fina
 (22d5717a), and ``make scan`` of 31a4da7 into a separate folder gave floorplan, taps, grid
 and scan databases byte-equal to final-10's.
 
-Not checked: whether global placement and the later stages repeat at a fixed thread
-count; no stage from global placement on was run twice on one input.
+A second build of 31a4da7 at 8 threads, in another clean clone, gave databases
+byte-equal to final-10's at every stage from synthesis to global route (``gpl``,
+``place``, ``cts``, ``cts_repair``, ``grt``; md5 of each ``spd_engine.odb``).
+
+Not checked: whether detailed route, the final stage and the ECO repeat; they were not
+run twice on one input.
