@@ -87,6 +87,6 @@ Not checked
 final-10b is not one uninterrupted ``make signoff`` from an empty ``build/``: its stages
 up to the final database came from final-10 at 31a4da7, whose inputs to those stages are
 the same content at 6baa4ec. Synthesis and the stages up to scan were seen to repeat
-exactly up to global route (``runs/synth-02.rst``); detailed route and the final stage
-were not run twice on one input. final-09's ECO was not run again. The ECO's own router ended at 0 markers in
+exactly: a second build of 31a4da7 in another clone gave byte-equal databases up to the
+final stage (``runs/synth-02.rst``). final-09's ECO was not run again. The ECO's own router ended at 0 markers in
 final-10b (6 at its last-but-one iteration); the sign-off's router check also reads 0.

@@ -51,6 +51,6 @@ Not checked
 The run's database is not from one uninterrupted ``make signoff`` at one commit: its
 stages up to the final database were built from an empty ``build/`` at 31a4da7 (final-10)
 and kept their content stamps at 6baa4ec (``runs/final-10.rst``). A second build of
-31a4da7 repeated those stages byte for byte up to global route (``runs/synth-02.rst``),
-but not through detailed route and the final stage. Release 1.0 is therefore not
-declared.
+31a4da7 in another clone repeated every one of those stages byte for byte, the final
+database included (``runs/synth-02.rst``), but that is two runs, not one uninterrupted
+``make signoff``. Release 1.0 is therefore not declared.

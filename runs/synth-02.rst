@@ -41,8 +41,8 @@ Cell counts and the synthesis log are unchanged but for the ``sort`` lines. fina
 and scan databases byte-equal to final-10's.
 
 A second build of 31a4da7 at 8 threads, in another clean clone, gave databases
-byte-equal to final-10's at every stage from synthesis to global route (``gpl``,
-``place``, ``cts``, ``cts_repair``, ``grt``; md5 of each ``spd_engine.odb``).
+byte-equal to final-10's at every stage from synthesis to the final database (``gpl``,
+``place``, ``cts``, ``cts_repair``, ``grt``, ``drt``, ``final``; md5 of each
+``spd_engine.odb``).
 
-Not checked: whether detailed route, the final stage and the ECO repeat; they were not
-run twice on one input.
+Not checked: whether the ECO stage repeats; it was not run twice on one input.

@@ -79,7 +79,7 @@ Function figures are from the RTL at HEAD (unchanged since 73f7cfc but for comme
 | gate simulation, synthesised and ECO netlists of final-10b | 22 of 22 runs pass (11 on each netlist) | sign-off `gatesim` of final-10b |
 | scan flush through eight chains, final-10b's netlist | 8 chains of 1,361 or 1,362 flops (10,894), 0 mismatched bits of 8 x 256 at 100 MHz | `make check-scan CHECK_SCAN=build/flow/eco/spd_engine.odb` |
 | hand-off views of final-10b | Liberty at SS, TT and FF within 0.05 ps of the block on all 336 arcs (tolerance 1 ps); LEF, SDC and netlist match | `make handoff` in `make signoff` |
-| the flow repeats | synthesis: three runs, one netlist, the same in a clone at another path; every stage to global route byte-equal in two clones of 31a4da7 | `runs/synth-02.rst` |
+| the flow repeats | synthesis: three runs, one netlist, the same in a clone at another path; every stage to the final database byte-equal in two clones of 31a4da7 | `runs/synth-02.rst` |
 
 Mutants 0 and 14 survive in the sign-off, and no port signal differs in any cycle of any
 run for either. Mutant 0 sets the reset value of lane 1's copy of `WSHIFT` to 8: the copy
@@ -148,9 +148,9 @@ commit 09c4069, with the flow to global placement running beside the function st
   takes about three hours at 8 threads.
 - Hold at FF has 2.5 ps, on the input `s_axis_tlast` to `u_frontend.skid_last` (final-08:
   8.7 ps, between registers). That margin rests on the port's input delay in the SDC.
-- Stage repeatability was seen from synthesis to global route: a second build of 31a4da7
-  in another clone gave byte-equal databases at every stage up to `grt`
-  (`runs/synth-02.rst`). Detailed route, the final stage and the ECO were not run twice on
+- Every stage that final-10b reused was built a second time from an empty `build/` in
+  another clone of 31a4da7, and each database, from synthesis to the final stage, came
+  out byte-equal to final-10's (`runs/synth-02.rst`). The ECO stage was not run twice on
   one input.
 - The ECO's own router can end with markers on the clock trunk nets that it routes again
   (133 at 41fcb33, of the trunk rule's spacing; 0 in final-10b); the sign-off's router
