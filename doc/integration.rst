@@ -8,10 +8,10 @@ reset, the probe-hub stream on the west edge, the event stream on the east edge 
 test ports on the south edge. Signals are routed on M1 to M7 inside the block, and the
 supplies come in on M9.
 
-The figures below come from the run final-10b, ``make signoff`` of commit 6baa4ec in a
-clean clone, in ``build/flow/eco``; its stages up to the final database were built from
-an empty ``build/`` at 31a4da7 (final-10). Its whole sign-off gives SIGNOFF PASS, and every
-step of ``make signoff`` passes. Each table names the run that made its figures: the
+The figures below come from the run final-11, ``make signoff`` of commit 3267e1e from
+an empty ``build/`` in a clean clone, in ``build/flow/eco``. Its whole sign-off gives
+SIGNOFF PASS, every step of ``make signoff`` passes, and the release run on its database
+gives SIGNOFF PASS. Each table names the run that made its figures: the
 sign-off of that database, the project's own checks on it, or the hand-off build
 (``make handoff``) from it.
 
@@ -101,8 +101,8 @@ with the late derate of 5% and the SDC's driver (BUFx4) on the pin, by
 ======  =========  =========  ==========  =========  ==================================
 corner  mean       minimum    maximum     limit      run
 ======  =========  =========  ==========  =========  ==================================
-SS      271.7 ps   238.5 ps   333.2 ps    350 ps     final-10b, project check
-FF      174.3 ps   151.6 ps   214.9 ps    none       final-10b, project check
+SS      271.7 ps   238.5 ps   333.2 ps    350 ps     final-11, project check
+FF      174.3 ps   151.6 ps   214.9 ps    none       final-11, project check
 ======  =========  =========  ==========  =========  ==================================
 
 The minimum is the clock pin of lane 0's covariance memory, and the maximum one of lane
@@ -112,8 +112,8 @@ neighbours balance to.
 ============================================  ========  =======  ==================
 figure                                        value     limit    run
 ============================================  ========  =======  ==================
-skew of the port registers at SS              23.3 ps   45.5 ps  final-10b, sign-off
-worst clock pin slew at TT                    45.2 ps   60 ps    final-10b, sign-off
+skew of the port registers at SS              23.3 ps   45.5 ps  final-11, sign-off
+worst clock pin slew at TT                    45.2 ps   60 ps    final-11, sign-off
 ============================================  ========  =======  ==================
 
 The timing models carry the tree as ``min_clock_tree_path`` and ``max_clock_tree_path``
@@ -123,8 +123,8 @@ derates:
 ======  ======================  ======================  ==============================
 corner  min_clock_tree_path     max_clock_tree_path     run
 ======  ======================  ======================  ==============================
-SS      195.7 ps                295.5 ps                hand-off of final-10b
-FF      129.9 ps                196.3 ps                hand-off of final-10b
+SS      195.7 ps                295.5 ps                hand-off of final-11
+FF      129.9 ps                196.3 ps                hand-off of final-11
 ======  ======================  ======================  ==============================
 
 These are smaller than the table above by the driver's delay (about 26 ps at SS) and the
@@ -165,7 +165,7 @@ shift  SS      +4,703.5 ps   +20.3 ps    +6,593.6 ps         +7.9 ps
 shift  FF      +5,661.0 ps   +4.8 ps     +6,729.7 ps         +2.5 ps
 =====  ======  ============  ==========  ==================  =================
 
-The hand-off figures are from the hand-off views of final-10b and the sign-off figures
+The hand-off figures are from the hand-off views of final-11 and the sign-off figures
 from its sign-off. The functional figures agree. In shift the hand-off reports add the
 paths that the sign-off's figures do not show: ``scan_en`` to the ICGs (the setup
 figures). Both worst hold paths start at inputs (``m_axis_tready`` at SS, ``s_axis_tlast``
@@ -192,7 +192,7 @@ output loads and the derates. The models therefore:
 that corner under the same conditions, computed in the same process from the database
 and its parasitics: each output's arrival at its SDC load, and for each input the worst
 of arrival, capture latency and setup or hold time over its endpoints. The views of
-final-10b agree within 0.05 ps, against a tolerance of 1 ps.
+final-11 agree within 0.05 ps, against a tolerance of 1 ps.
 
 The arcs count from the edge at the ``clk`` pin, so they include the block's insertion
 delay. An input must hold for up to 177 ps at SS (123 ps at FF) after the edge reaches
@@ -241,11 +241,11 @@ odd number:
 =======================  =======  ==========================  ==========================
 chains                   flops    scan_out against scan_in    run
 =======================  =======  ==========================  ==========================
-1, 2, 3, 5, 6, 7         1,362    same polarity               final-10b, project check
-0, 4                     1,361    inverted                    final-10b, project check
+1, 2, 3, 5, 6, 7         1,362    same polarity               final-11, project check
+0, 4                     1,361    inverted                    final-11, project check
 =======================  =======  ==========================  ==========================
 
-``make check-scan`` flushed 256 bits through every chain of final-10b's netlist, which is
+``make check-scan`` flushed 256 bits through every chain of final-11's netlist, which is
 the hand-off netlist, at 100 MHz with no mismatch. The ATPG tool reads each flop's
 polarity from the netlist.
 
@@ -259,9 +259,9 @@ frame every Nth, quarter load has 128 channels enabled, and idle has no frames.
 =======  ===========  ===========  ================  =======================  ==========
 load     total        memories     standard cells    share of full load       run
 =======  ===========  ===========  ================  =======================  ==========
-full     50.66 mW     27.04 mW     23.62 mW          100%                     final-10b
-quarter  27.73 mW     19.20 mW     8.53 mW           36.10% (limit 40%)       final-10b
-idle     18.14 mW     16.57 mW     1.58 mW           6.67% (limit 15%)        final-10b
+full     50.66 mW     27.04 mW     23.62 mW          100%                     final-11
+quarter  27.73 mW     19.20 mW     8.53 mW           36.10% (limit 40%)       final-11
+idle     18.14 mW     16.57 mW     1.58 mW           6.67% (limit 15%)        final-11
 =======  ===========  ===========  ================  =======================  ==========
 
 The limits apply to standard-cell power. The memories' share is what their typical-only
@@ -288,8 +288,8 @@ VSS    6.62 + 21.6 k um, k = 0 to 11         12
 ======  ===================  =======  ==========================
 rail    static drop          limit    run
 ======  ===================  =======  ==========================
-VDD     0.52% (3.66 mV)      2%       final-10b, sign-off
-VSS     0.58% (4.05 mV)      2%       final-10b, sign-off
+VDD     0.52% (3.66 mV)      2%       final-11, sign-off
+VSS     0.58% (4.05 mV)      2%       final-11, sign-off
 ======  ===================  =======  ==========================
 
 The sign-off feeds each net ideally over the whole length of its twelve M9 straps. The

@@ -31,3 +31,5 @@ final-09,final,-7.6,-83.3,7.7,0,0,26790,,make signoff of 09c4069 from an empty b
 final-10,final,7.1,0.0,5.6,0,0,26895,,make signoff of 31a4da7 from an empty build in a clean clone; netlist 113,836 cells; grt met in 2 repair rounds
 final-10,eco,9.4,0.0,2.5,0,0,,122360,ECO of 31a4da7 on final-10; SIGNOFF PASS 28 checks; make signoff FAIL on insertion delay (352.5 ps at SS)
 final-10b,eco,9.4,0.0,2.5,0,0,26895,122360,ECO of 6baa4ec on final-10's stages; late clusters' copy at their centre; insertion delay 333.2 ps at SS; make signoff PASS; SIGNOFF PASS 28 checks; --release PASS
+final-11,eco,9.4,0.0,2.5,0,0,26895,122360,make signoff of 3267e1e from an empty build in a clean clone; 14 of 14 steps PASS; SIGNOFF PASS 28 checks; every stage database byte-equal to final-10b
+release-1.0,eco,9.4,0.0,2.5,0,0,26895,122360,signoff run --release at 3267e1e on final-11's database; SIGNOFF PASS 29 checks

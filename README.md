@@ -10,28 +10,26 @@ on a 64-bit AXI4-Stream output. Every Nth frame a covariance unit updates each c
 covariance with its next seven neighbours, which firmware reads back. One clock, 1.1 GHz
 (909 ps) at SS; eight kit SRAM macros; full scan.
 
-![routed block](runs/final-10b.png)
+![routed block](runs/final-11.png)
 
-**State.** The hand-off database is final-10b: `make signoff` at commit 6baa4ec in a clean
-clone with an empty HOME, in `build/flow/eco`. The whole sign-off ends in **SIGNOFF PASS
-(28 checks pass, the lock included; not applicable: frozen, antenna, rebuilt, levels,
-faults, record)**, every project step of `make signoff` passes, and `signoff run
---release` on that database passes (`runs/release-1.0.rst`). The stages
-up to the final database were built from an empty `build/` at 31a4da7 (final-10) and kept
-their content stamps at 6baa4ec, whose change touches only the ECO stage
-(`runs/final-10.rst`), so release 1.0 is not yet declared (Release 1.0). The figures below
-come from final-10b unless a row names another run.
+**State.** Release 1.0 is commit 3267e1e. Its hand-off database is final-11: `make
+signoff` at 3267e1e from an empty `build/` in a clean clone with an empty HOME, in
+`build/flow/eco`. The whole sign-off ends in **SIGNOFF PASS (28 checks pass, the lock
+included; not applicable: frozen, antenna, rebuilt, levels, faults, record)**, all 14 steps
+of `make signoff` pass, and the release run, `signoff run --release` on that database at
+the same commit, gives **SIGNOFF PASS with 29 checks** (`runs/release-1.0.rst`). Nothing
+is pending. The figures below come from final-11 unless a row names another run.
 
 **RTL freeze.** The outline was frozen at commit `33506a6` (13,595 um2 of standard cells
 and 11,204 um2 of memories at 54%, core 263.25 x 175.50 um, die 266.49 x 177.66 um) and is
 now fixed in the floorplan's settings. Later RTL changes, each with its report as the
 reason: commit 5c19a21 (final-04's worst path, `runs/final-04-paths.txt`) and 73f7cfc
 (quarter load, `runs/power-02.rst`). The RTL synthesises to 113,836 cells and fills 53.86%
-of the frozen outline at the floorplan (final-10).
+of the frozen outline at the floorplan (final-11).
 
 ## Targets and results
 
-| target | limit | measured (final-10b) | run | state |
+| target | limit | measured (final-11) | run | state |
 |---|---|---|---|---|
 | setup at SS, 0.63 V, 100 C | WNS >= 0 at 909 ps | +9.4 ps | sign-off `slack` | closed |
 | hold at FF | WNS >= 0 | +2.5 ps, input `s_axis_tlast` to `u_frontend.skid_last` | sign-off `slack` | closed |
@@ -55,7 +53,8 @@ of the frozen outline at the floorplan (final-10).
 | covariance frame | <= 512 cycles | 512 | sign-off bench | closed |
 | cells | about 115,000 (planned size, corrected); ceiling 230,000 | 122,360 placed; 113,836 after synthesis | sign-off `size`, synthesis | closed |
 | full scan | eight chains, 100 MHz shift | 8 chains of 1,361 or 1,362 flops (10,894), 0 mismatched bits of 8 x 256 at 100 MHz | `make check-scan` | closed |
-| `make signoff` from a clean checkout | SIGNOFF PASS and every script | final-10b at 6baa4ec: PASS, 14 of 14 steps, SIGNOFF PASS; from an empty `build/`, final-10 at 31a4da7 failed insertion delay (352.5 ps) | `make signoff` | open: the passing run reused final-10's stages up to the final database |
+| `make signoff` from a clean checkout | SIGNOFF PASS and every script | final-11 at 3267e1e from an empty `build/`: PASS, 14 of 14 steps, SIGNOFF PASS, in 8,226 s at 8 threads | `make signoff` | closed |
+| release run | SIGNOFF PASS, nothing open | SIGNOFF PASS, 29 checks, the lock and the record included | `signoff run --release` at 3267e1e | closed |
 
 Timing on paths to or from a memory pin, memory power and IR drop rest on the kit's
 typical-only memory views (derated by 10% in the SDC), so they are estimates. The power
@@ -72,14 +71,14 @@ Function figures are from the RTL at HEAD (unchanged since 73f7cfc but for comme
 | committed cases equal the generator's | 22 files match | `python3 model/gen_cases.py --check` |
 | bench on RTL, 11 runs | all pass; frame 256 cycles, covariance frame 512, event latency 12 | `signoff run signoff/spd_engine.toml --only design,bench --out build/signoff_bench` |
 | coverage | 100% of lines (920), 100% of branches (249) | `--only coverage` |
-| mutants | 28 of 30 caught, 20 of 20 in control logic; survivors 0 and 14 | sign-off `mutants` of final-10b |
+| mutants | 28 of 30 caught, 20 of 20 in control logic; survivors 0 and 14 | sign-off `mutants` of final-11 |
 | lane monitors, 11 runs | all pass; each assertion seen to fail on its mutant (0, 14) | `scripts/run_bench.sh` |
 | four-state reset simulation (Icarus) | no unknown control output in 2,892 cycles | `make check-four-state` |
 | bench at `LANES` = 4, with the lane monitors | 11 of 11 runs pass | `make check-lanes4` |
-| gate simulation, synthesised and ECO netlists of final-10b | 22 of 22 runs pass (11 on each netlist) | sign-off `gatesim` of final-10b |
-| scan flush through eight chains, final-10b's netlist | 8 chains of 1,361 or 1,362 flops (10,894), 0 mismatched bits of 8 x 256 at 100 MHz | `make check-scan CHECK_SCAN=build/flow/eco/spd_engine.odb` |
-| hand-off views of final-10b | Liberty at SS, TT and FF within 0.05 ps of the block on all 336 arcs (tolerance 1 ps); LEF, SDC and netlist match | `make handoff` in `make signoff` |
-| the flow repeats | synthesis: three runs, one netlist, the same in a clone at another path; every stage to the final database byte-equal in two clones of 31a4da7 | `runs/synth-02.rst` |
+| gate simulation, synthesised and ECO netlists of final-11 | 22 of 22 runs pass (11 on each netlist) | sign-off `gatesim` of final-11 |
+| scan flush through eight chains, final-11's netlist | 8 chains of 1,361 or 1,362 flops (10,894), 0 mismatched bits of 8 x 256 at 100 MHz | `make check-scan CHECK_SCAN=build/flow/eco/spd_engine.odb` |
+| hand-off views of final-11 | Liberty at SS, TT and FF within 0.05 ps of the block on all 336 arcs (tolerance 1 ps); LEF, SDC and netlist match | `make handoff` in `make signoff` |
+| the flow repeats | synthesis: three runs, one netlist, the same in a clone at another path; every stage to the final database byte-equal in two clones of 31a4da7; final-11 (3267e1e) byte-equal to final-10b at every stage, the ECO included | `runs/synth-02.rst`, `runs/release-1.0.rst` |
 
 Mutants 0 and 14 survive in the sign-off, and no port signal differs in any cycle of any
 run for either. Mutant 0 sets the reset value of lane 1's copy of `WSHIFT` to 8: the copy
@@ -141,25 +140,20 @@ commit 09c4069, with the flow to global placement running beside the function st
 
 ## Open
 
-- `make signoff` from an empty `build/` at one commit has not passed. final-10 (31a4da7)
-  built every stage and missed insertion delay (352.5 ps against 350 ps); the ECO fix at
-  6baa4ec passed as final-10b on final-10's stages. final-09 (09c4069) lost its ECO stage
-  to the kernel's memory limit beside another run. A run from an empty `build/` at HEAD
-  takes about three hours at 8 threads.
+No target is open and signoff/pending is empty. These remain as weaknesses and notes:
+
 - Hold at FF has 2.5 ps, on the input `s_axis_tlast` to `u_frontend.skid_last` (final-08:
   8.7 ps, between registers). That margin rests on the port's input delay in the SDC.
-- Every stage that final-10b reused was built a second time from an empty `build/` in
-  another clone of 31a4da7, and each database, from synthesis to the final stage, came
-  out byte-equal to final-10's (`runs/synth-02.rst`). The ECO stage was not run twice on
-  one input.
 - The ECO's own router can end with markers on the clock trunk nets that it routes again
-  (133 at 41fcb33, of the trunk rule's spacing; 0 in final-10b); the sign-off's router
+  (133 at 41fcb33, of the trunk rule's spacing; 0 in final-11); the sign-off's router
   check, which holds those nets to the LEF's spacing, found none in either, and DRC and
   LVS pass. Its iterations spent about 15 minutes on them in final-08.
 - A fanout bound of 32 loads in repair_design was tried (final-05a) and withdrawn: it
   built trees of weak buffers on the lanes' operand nets, and global route read -46.5 ps
   after repair. Nets of 32 loads and more stay, listed with their slews in
-  `runs/final-10b-fanout-SS.txt` and `-FF.txt`.
+  `runs/final-11-fanout-SS.txt` and `-FF.txt`.
+- The first `make` of a run prints `make: TMPDIR value .../build/flow/tmp: No such file
+  or directory` and uses `/tmp` until the folder exists; the databases repeat either way.
 - Mutants 0 and 14 survive in the sign-off; the lane monitors catch them in the
   project's own benches (Verification).
 - Figures that rest on the memories' typical-only views are estimates: setup and hold on
@@ -168,9 +162,12 @@ commit 09c4069, with the flow to global placement running beside the function st
 
 ## Release 1.0
 
-The release run (`runs/release-1.0.rst`): `signoff run signoff/spd_engine.toml --release`
-at commit 8cb71d0 on final-10b's database (ECO of 6baa4ec) gives **SIGNOFF PASS (29
-checks pass, the lock and the record included)**. Its figures were compared with this
-README line by line and match. Release 1.0 is not declared: the database rests on stages
-reused by content from final-10's empty build at 31a4da7, and one uninterrupted `make
-signoff` from an empty `build/` at a single commit has still to pass.
+Release 1.0 is commit 3267e1e (`runs/release-1.0.rst`). final-11, `make signoff` at that
+commit from an empty `build/` in a clean clone, passed all 14 steps with SIGNOFF PASS in
+8,226 s at 8 threads. The release run, `signoff run signoff/spd_engine.toml --release -j 8
+-D stage=eco --out build/signoff_release` on that database at the same commit, gives
+**SIGNOFF PASS (29 checks pass, the lock and the record included)**. Its figures were
+compared with this README line by line and match. Every stage database of final-11,
+the ECO included, is byte-equal to final-10b's, which the earlier release run at 8cb71d0
+passed too. `make handoff` at 3267e1e builds every view (`doc/integration.rst`), and the
+views check passes on them.
