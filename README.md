@@ -134,9 +134,9 @@ Python 3 with NumPy, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_H
 `build/` is best made a link to a folder under `/var/cache`; the flow redoes a stage when
 the content of its inputs changes.
 
-CI (`.ci/run` on a clean clone with an empty HOME) passed in 1,083 s of wall time at
-commit 09c4069, with the flow to global placement running beside the function steps; at
-31a4da7 it passed in 1,301 s beside two `make signoff` runs on the same machine.
+CI (`.ci/run` on a clean clone with an empty HOME) passed in 1,126 s of wall time at
+commit b5799dc with nothing else running, the flow to global placement running beside the
+function steps (11 passed, 0 failed).
 
 ## Open
 
