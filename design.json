@@ -31,7 +31,8 @@
       "+test=edges",
       "+test=pause",
       "+test=covariance",
-      "+test=random"
+      "+test=random",
+      "+test=edges +cases=tests/cases/gate"
     ]
   },
   "spec": "doc/specification.rst",

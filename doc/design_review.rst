@@ -4,7 +4,8 @@ Design review
 
 These faults were found in the plan before design work, by working through ordinary
 operation, limits and errors, and the budgets (R1 to R9), and in a second pass (S1 to
-S4). A row stays open until its covering run passes.
+S4). The root clock gate added for idle power was reviewed the same way (G1 to G7). A row
+stays open until its covering run passes.
 
 Testbench runs are named as in ``design.json`` (``test=NAME``). The state column gives the
 result of the last run named in the README.
@@ -139,3 +140,95 @@ result of the last run named in the README.
        is decided when the energy of c+3 arrives.
      - ``test=pause`` (event_latency_cycles)
      - closed: 12 cycles (testbench at 5f2fa7d)
+   * - G1
+     - First beat after a long idle. The input buffer and ``s_axis_tready`` run on the
+       ungated clock, so the beat is taken while the core clock is stopped. An enable
+       registered once more opens the core clock a cycle late, ``s_axis_tready`` falls
+       and the first frame takes 257 cycles, or the beat is lost.
+     - high
+     - ``core_enable`` is combinational from registers, among them the input buffer's
+       valid bits, so a beat taken at one edge opens the core clock for the next.
+     - ``test=edges +cases=tests/cases/gate`` (first frames after 2,000 idle cycles,
+       gaps of 1 to 48 cycles across the point where the core clock stops) with the
+       clock gate monitor
+     - closed. With the enable registered once more, the monitor stops every run at
+       the first beat after the clear, and the testbench alone finds a wrong event in
+       the first frame after the idle.
+   * - G2
+     - A reset of one cycle at idle. Every register with a reset sits behind the
+       stopped core clock. Unless the gate is open in the cycle where ``rst`` is high,
+       those registers miss the reset and the clear sequence never starts.
+     - high
+     - ``rst`` is a term of ``core_enable``, as it is of every leaf enable whose
+       registers carry a reset.
+     - ``test=reset +cases=tests/cases/gate`` (resets of 1, 2 and 3 cycles after 1,500
+       idle cycles) with the clock gate monitor. At the ports, the beat that the
+       testbench offers at the reset edge opens the core clock by itself, so only the
+       monitor sees this fault.
+     - closed. With ``rst`` a cycle late in the enable, the monitor stops every run at
+       the first reset, and the testbench alone passes.
+   * - G3
+     - The clear sequence and paused covariance frames. A rule of "no beat pending and
+       pipeline empty" stops the core clock during the 256-cycle clear after reset,
+       when no input arrives, and in a long pause inside a frame. The clear counter and
+       the frame state freeze, and ``s_axis_tready`` never rises.
+     - high
+     - The front end's busy term holds the clear sequence, an open frame or packet,
+       the flushes and the covariance settle count, beside the buffered beats.
+       ``phase`` stays on the ungated clock.
+     - ``test=pause +cases=tests/cases/gate`` (two resets followed by 600 cycles with
+       no input, covariance frames paused for 1,500 and 700 cycles, pauses of up to
+       400 cycles after the beats that complete events) with the clock gate monitor
+     - closed. With that rule every run stops in the clear, in the monitor at cycle 10
+       and in the testbench alone at its watchdog.
+   * - G4
+     - A register write, coefficient row or covariance read alone at idle. Once the
+       header has left the input buffer, a rule that watches buffered beats sees
+       nothing pending. The row write, the COV read and the copy into the response
+       buffer wait for the next frame, and the response is late or lost.
+     - high
+     - The open packet, the pending read request and the response load are terms of
+       the front end's busy, and ``resp_busy`` is a term of ``core_enable``.
+     - ``test=config +cases=tests/cases/gate`` (each packet alone after 1,200 idle
+       cycles, then frames that use it, with the output stalling) with the clock gate
+       monitor
+     - closed. Without the read and response terms the monitor stops this run at a
+       COV macro gate, and the testbench alone misses response beats in
+       ``test=malformed``, ``test=covariance`` and ``test=random``.
+   * - G5
+     - Back-pressure on m_axis at idle. Events are still queued when the input stops
+       and ``m_axis_tready`` is low. If the core clock follows only the input side, the
+       queue does not advance after the handshake and the output register reloads
+       late or with the wrong entry.
+     - high
+     - ``m_axis_tvalid`` and the event unit's not-idle flag are terms of
+       ``core_enable``.
+     - ``test=backpressure +cases=tests/cases/gate`` (five idle stretches of 1,200
+       cycles that begin with events queued and ``m_axis_tready`` low) with the clock
+       gate monitor
+     - closed. Without those two terms this is the only run that fails, in the
+       monitor and in the testbench alone.
+   * - G6
+     - A long idle, then frames back to back. The lanes finish their last history
+       write-backs into the tail store after the front end and the event unit have
+       gone quiet. Without the lanes' term the core clock stops first, and those writes
+       wait for the next frame's clock.
+     - medium
+     - Each lane's active flag (pipeline, queue, write-back, configuration copy, tail
+       select) is a term of ``core_enable``.
+     - ``test=edges +cases=tests/cases/gate`` (frame_cycles 256, cov_frame_cycles 512,
+       event_latency_cycles 12) with the clock gate monitor
+     - closed. Without the lanes' term the monitor stops this run at cycle 1,725. No
+       port differs in any of the 16 runs, so only the monitor catches it.
+   * - G7
+     - Scan shift times no gated register. With ``scan_en`` held at 1 at the port,
+       the timer passes no clock through an ICG, so the shift mode covers only the
+       ungated flops and the ports. A chain that crosses between the ungated branch
+       and the core clock's tree can fail hold unseen.
+     - high
+     - The shift constraints hold SE at 1 on the scan flops alone and leave
+       ``scan_en`` free at the ICGs, the core gate included. The ungated flops end
+       each chain, so that a chain crosses between the branches once.
+     - sign-off ``slack`` in the shift mode at SS, TT and FF; ``make check-capture``
+       (one capture cycle through the core gate)
+     - see the README (release 1.1)

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Writes the testbench's case files tests/cases/NAME.stim and NAME.exp from the model."""
+"""Writes the testbench's case files tests/cases/NAME.stim and NAME.exp, and the clock gate cases in
+tests/cases/gate, from the model."""
 
 import argparse
 import filecmp
@@ -706,6 +707,244 @@ SCENARIOS = {
 }
 
 
+# clock gate cases in tests/cases/gate, where work arrives while the core clock is stopped
+
+LONG_IDLE = 2000
+
+
+def gate_setup(rng, channels, cov_n, lockout=2, shifts=None):
+    """Reset, then registers, coefficient rows and CH_EN for the given channels."""
+    stimulus = Stimulus()
+    stimulus.reset(8)
+    stimulus.register(SHIFTS, shifts if shifts is not None else shifts_value())
+    stimulus.register(LOCKOUT, lockout)
+    stimulus.register(COV_N, cov_n)
+    for channel in channels:
+        stimulus.coefficients(channel, identity_row(rng, rng.randint(1024, 2048)))
+    stimulus.enable(set(channels))
+    return stimulus
+
+
+def gate_edges():
+    """A spike gives its event in the next frame, so every frame carries one near each end
+    of the channel range: the first frame after each idle then starts with an event, and
+    the last one before it ends with one."""
+    rng = random.Random(2101)
+    channels = list(range(64)) + list(range(448, CHANNELS))
+    stimulus = gate_setup(rng, channels, 0)
+    frames = noise_frames(rng, 24, 25)
+    random_spikes(rng, frames, channels, 4, 400, 1000)
+    early = (0, 8, 16, 1, 9, 17, 2, 10, 18, 3, 11, 19)
+    late = (511, 503, 495, 510, 502, 494, 509, 501, 493, 508, 500, 492)
+    for index, samples in enumerate(frames):
+        add_spike(samples, early[index % len(early)], 1200)
+        add_spike(samples, late[index % len(late)], 1200)
+    frames = iter(frames)
+
+    # warm-up, then the first frame after a long idle and two behind it
+    for _ in range(3):
+        stimulus.frame(next(frames))
+    stimulus.pause(LONG_IDLE)
+    for _ in range(3):
+        stimulus.frame(next(frames))
+
+    # gaps around the moment the engine has drained
+    for gap in (1, 8, 14, 15, 16, 17, 18, 24, 48):
+        stimulus.pause(gap)
+        stimulus.frame(next(frames))
+
+    # a covariance frame first after the idle, then ordinary and covariance frames
+    stimulus.register(COV_N, 3)
+    for _ in range(2):
+        stimulus.frame(next(frames))
+    stimulus.pause(LONG_IDLE)
+    for _ in range(6):
+        stimulus.frame(next(frames))
+    stimulus.end()
+    return stimulus
+
+
+def gate_reset():
+    rng = random.Random(2102)
+    channels = list(range(64))
+    stimulus = gate_setup(rng, channels, 2, lockout=1)
+    frames = noise_frames(rng, 14, 25)
+    random_spikes(rng, frames, channels, 5)
+    frames = iter(frames)
+    for _ in range(3):
+        stimulus.frame(next(frames))
+
+    # one-cycle reset at idle, a register write in the first ready cycle
+    stimulus.idle(1500)
+    stimulus.reset(1)
+    stimulus.register(LOCKOUT, 1)
+    stimulus.register(COV_N, 2)
+    stimulus.enable(set(channels))
+    for _ in range(3):
+        stimulus.frame(next(frames))
+
+    # two-cycle reset at idle, a frame's first beat in the first ready cycle
+    stimulus.idle(1500)
+    stimulus.reset(2)
+    stimulus.frame(next(frames))
+    stimulus.register(LOCKOUT, 1)
+    stimulus.enable(set(channels))
+    for _ in range(2):
+        stimulus.frame(next(frames))
+
+    # three-cycle reset at idle, and the clear with no input
+    stimulus.idle(1500)
+    stimulus.reset(3)
+    stimulus.idle(600)
+    stimulus.register(LOCKOUT, 0)
+    stimulus.register(COV_N, 1)
+    stimulus.enable(set(channels))
+    for _ in range(3):
+        stimulus.frame(next(frames))
+    stimulus.end()
+    return stimulus
+
+
+def gate_config():
+    rng = random.Random(2103)
+    channels = list(range(384, 448))
+    stimulus = gate_setup(rng, channels, 2)
+    frames = noise_frames(rng, 9, 25)
+    random_spikes(rng, frames, channels, 4)
+    for index in range(4, 9):
+        add_spike(frames[index], 400, 1100)
+    frames = iter(frames)
+    stimulus.frame(next(frames))
+    stimulus.frame(next(frames))
+
+    # register write alone, with the idle engine on both sides
+    stimulus.idle(1200)
+    stimulus.register(SHIFTS, shifts_value(9, 3, 5))
+    stimulus.idle(1200)
+    stimulus.frame(next(frames))
+    stimulus.frame(next(frames))
+
+    # LOCKOUT write, then a long idle. The ignored bits of the value read as a covariance
+    # read of channel 401, and the lanes' copy of LOCKOUT keeps the core clock running for
+    # one cycle after the write, so a header taken again from the input register would be
+    # seen as an extra response.
+    stimulus.register(LOCKOUT, (model.OPCODE_COVARIANCE << 28) | 401)
+    stimulus.idle(1200)
+
+    # coefficient row alone, the frame right behind it
+    stimulus.idle(1200)
+    stimulus.coefficients(400, coefficient_row([40, -80, 120, -250, 900, -250, 120, -80], 1536))
+    stimulus.frame(next(frames))
+    stimulus.frame(next(frames))
+
+    # covariance read alone, its response sent to an idle engine
+    stimulus.idle(1200)
+    stimulus.covariance_read(400)
+    stimulus.idle(1200)
+    stimulus.frame(next(frames))
+
+    # covariance read alone, a covariance frame right behind it
+    stimulus.idle(1200)
+    stimulus.covariance_read(447)
+    stimulus.frame(next(frames))
+    stimulus.frame(next(frames))
+    stimulus.end()
+    return stimulus
+
+
+def gate_backpressure():
+    """Tones on every fourth channel up to 508 give an event each frame, and the last of
+    them are still queued when the input stops, often while m_axis_tready is low."""
+    rng = random.Random(2104)
+    channels = list(range(384, CHANNELS))
+    stimulus = gate_setup(rng, channels, 2, lockout=0, shifts=shifts_value(10, 6, 4))
+    frames = noise_frames(rng, 7, 20)
+    amplitudes = [rng.randint(500, 900) for _ in range(len(channels) // 4)]
+    for index, samples in enumerate(frames):
+        phase = math.pi / 2 * index + math.pi / 4
+        for tone, amplitude in enumerate(amplitudes):
+            channel = channels[4 * tone]
+            samples[channel] = clip12(samples[channel] + round(amplitude * math.cos(phase)))
+    frames = iter(frames)
+    for _ in range(6):
+        stimulus.frame(next(frames))
+        stimulus.idle(1200)
+    stimulus.frame(next(frames))
+    stimulus.end()
+    return stimulus
+
+
+def gate_pause():
+    """A covariance frame paused for longer than the engine takes to drain, pauses right
+    after the beats that complete events, and the clear with no input after each reset."""
+    frame_count = 6
+
+    def build(pauses):
+        rng = random.Random(2105)
+        channels = list(range(448, CHANNELS))
+        stimulus = Stimulus()
+        stimulus.reset(8)
+        stimulus.idle(600)
+        stimulus.register(SHIFTS, shifts_value())
+        stimulus.register(LOCKOUT, 1)
+        stimulus.register(COV_N, 2)
+        for channel in channels:
+            stimulus.coefficients(channel, identity_row(rng, rng.randint(1536, 2048)))
+        stimulus.enable(set(channels))
+        frames = noise_frames(rng, frame_count + 2, 20)
+        random_spikes(rng, frames, channels, 3, 400, 900)
+        for index in (3, 5):
+            add_spike(frames[index], 509, 1000)
+        for index in range(frame_count):
+            frame_pauses = {beat: cycles for (segment, number, beat), cycles in pauses.items()
+                            if (segment, number) == (0, index)}
+            stimulus.frame(frames[index], pauses=frame_pauses)
+
+        # reset after the last frame, the clear with no input, then two frames
+        stimulus.idle(300)
+        stimulus.reset(4)
+        stimulus.idle(600)
+        stimulus.register(LOCKOUT, 0)
+        stimulus.register(COV_N, 1)
+        stimulus.enable(set(channels))
+        for index in range(2):
+            frame_pauses = {beat: cycles for (segment, number, beat), cycles in pauses.items()
+                            if (segment, number) == (1, index)}
+            stimulus.frame(frames[frame_count + index], pauses=frame_pauses)
+        stimulus.end()
+        return stimulus
+
+    # long pauses in covariance frames 1 and 3, ordinary frame 4 and the first frame after the reset
+    pauses = {(0, 1, 128): 1500, (0, 3, 64): 700, (0, 4, 200): 400, (1, 0, 100): 500}
+
+    # the first pass finds the events, since pauses do not change what the engine computes
+    pause_rng = random.Random(2205)
+    segment = -1
+    for word in model.run_stimulus(build({}).words):
+        kind = (word >> 68) & 0xF
+        if kind == model.KIND_RESET:
+            segment += 1
+            continue
+        if kind != model.KIND_BEAT or (word >> 64) & 1:
+            continue
+        number = (word >> 48) & 0xFFFF
+        follower = completing_beat((word >> 32) & 0x1FF) + 1
+        key = (segment, number, follower) if follower < FRAME_BEATS else (segment, number + 1, 0)
+        pauses.setdefault(key, pause_rng.choice((1, 5, 20, 60, 150, 400)))
+    return build(pauses)
+
+
+GATE_SCENARIOS = {
+    "edges": gate_edges,
+    "reset": gate_reset,
+    "config": gate_config,
+    "backpressure": gate_backpressure,
+    "pause": gate_pause,
+}
+
+CASE_SETS = ((CASES, SCENARIOS), (os.path.join(CASES, "gate"), GATE_SCENARIOS))
+
+
 # cycle estimate with m_axis_tready held at 1
 
 def estimate_cycles(words, statistics):
@@ -735,12 +974,13 @@ def write_words(path, comment, words, digits):
             handle.write(f"{word:0{digits}x}\n")
 
 
-def generate(folder, quiet=False):
+def generate(folder, scenarios, quiet=False):
     os.makedirs(folder, exist_ok=True)
     if not quiet:
+        print(f"{os.path.relpath(folder, REPOSITORY)}:")
         print(f"{'scenario':<14}{'events':>8}{'responses':>11}{'frames':>8}{'cov frames':>12}"
               f"{'resets':>8}{'short':>7}{'long':>6}{'dropped beats':>15}{'dropped packets':>17}{'cycles':>9}")
-    for name, build in SCENARIOS.items():
+    for name, build in scenarios.items():
         stimulus = build()
         engine = model.SpdModel()
         expected = model.run_stimulus(stimulus.words, engine)
@@ -757,36 +997,55 @@ def generate(folder, quiet=False):
                   f"{statistics['dropped_beats']:>15}{statistics['dropped_packets']:>17}{cycles:>9}")
 
 
+def case_files(folder):
+    return sorted(name for name in os.listdir(folder) if name.endswith((".stim", ".exp")))
+
+
+def compare(fresh_folder, committed_folder):
+    fresh = case_files(fresh_folder)
+    committed = []
+    if os.path.isdir(committed_folder):
+        committed = case_files(committed_folder)
+    where = os.path.relpath(committed_folder, REPOSITORY)
+    differences = []
+    for name in sorted(set(fresh) | set(committed)):
+        if name not in committed:
+            differences.append(f"{name}: missing from {where}")
+        elif name not in fresh:
+            differences.append(f"{name}: no scenario generates it")
+        elif not filecmp.cmp(os.path.join(fresh_folder, name), os.path.join(committed_folder, name), shallow=False):
+            differences.append(f"{name}: differs from the generator's output in {where}")
+    return len(fresh), differences
+
+
 def check():
+    files = 0
+    differences = []
     with tempfile.TemporaryDirectory() as folder:
-        generate(folder, quiet=True)
-        fresh = sorted(os.listdir(folder))
-        committed = sorted(name for name in os.listdir(CASES) if name.endswith((".stim", ".exp")))
-        differences = []
-        for name in sorted(set(fresh) | set(committed)):
-            if name not in committed:
-                differences.append(f"{name}: missing from tests/cases")
-            elif name not in fresh:
-                differences.append(f"{name}: no scenario generates it")
-            elif not filecmp.cmp(os.path.join(folder, name), os.path.join(CASES, name), shallow=False):
-                differences.append(f"{name}: differs from the generator's output")
+        for index, (committed_folder, scenarios) in enumerate(CASE_SETS):
+            fresh_folder = os.path.join(folder, str(index))
+            generate(fresh_folder, scenarios, quiet=True)
+            count, found = compare(fresh_folder, committed_folder)
+            files += count
+            differences += found
     for line in differences:
         print(f"gen_cases --check: {line}")
     if differences:
         print("gen_cases --check: FAILED, run python3 model/gen_cases.py and commit tests/cases")
         return 1
-    print(f"gen_cases --check: {len(fresh)} case files match the generator")
+    print(f"gen_cases --check: {files} case files match the generator")
     return 0
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--check", action="store_true",
-                        help="regenerate into a temporary folder and compare with tests/cases")
+                        help="regenerate into a temporary folder and compare with tests/cases and tests/cases/gate")
     arguments = parser.parse_args()
     if arguments.check:
         return check()
-    generate(CASES)
+    for folder, scenarios in CASE_SETS:
+        generate(folder, scenarios)
     return 0
 
 

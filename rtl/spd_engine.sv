@@ -1,6 +1,7 @@
 // Top level of the 512-channel spike-detection engine. The front end turns the s_axis
 // stream into channel slots, each lane processes one channel a cycle, and the event unit
-// decides events with their lockout and drives m_axis.
+// decides events with their lockout and drives m_axis. A clock gate at the root stops
+// everything but the input buffer and the handshake flags while the engine has no work.
 `ifndef SPD_LANES
 `define SPD_LANES 2
 `endif
@@ -93,10 +94,28 @@ module spd_engine #(
   logic events_idle;
   logic resp_busy;
 
+  // Core clock. Everything but the input buffer, the handshake and status flags and the
+  // reset register stops when the engine has no work. The enable comes straight from
+  // registers, so a beat taken at one edge opens the core clock for the next.
+  logic             core_enable;
+  logic             core_clk;
+  logic             frontend_busy;
+  logic [LANES-1:0] lanes_active;
+
+  assign core_enable = rst | frontend_busy | (|lanes_active) | !events_idle | resp_busy | m_axis_tvalid;
+
+  spd_clkgate u_core_gate (
+    .clk       (clk),
+    .enable    (core_enable),
+    .scan_en   (scan_en),
+    .gated_clk (core_clk)
+  );
+
   spd_frontend #(
     .LANES (LANES)
   ) u_frontend (
     .clk                (clk),
+    .core_clk           (core_clk),
     .rst                (rst),
     .rst_n              (rst_n),
     .scan_en            (scan_en),
@@ -110,6 +129,7 @@ module spd_engine #(
     .resp_busy          (resp_busy),
     .resp_load          (resp_load),
     .lanes_busy         (lanes_busy),
+    .busy               (frontend_busy),
     .whiten_shift       (whiten_shift),
     .mean_shift         (mean_shift),
     .cov_shift          (cov_shift),
@@ -146,7 +166,7 @@ module spd_engine #(
       .LANE      (l),
       .HIST_TAIL (HIST_TAIL)
     ) u_lane (
-      .clk                (clk),
+      .clk                (core_clk),
       .rst                (rst),
       .scan_en            (scan_en),
       .whiten_shift       (whiten_shift),
@@ -186,7 +206,8 @@ module spd_engine #(
       .lock_hit           (lock_hit[l]),
       .resp_valid         (lane_resp_valid[l]),
       .resp_data          (lane_resp_data[l]),
-      .busy               (lanes_busy[l])
+      .busy               (lanes_busy[l]),
+      .active             (lanes_active[l])
     );
   end
 
@@ -203,6 +224,7 @@ module spd_engine #(
     .LANES (LANES)
   ) u_events (
     .clk                 (clk),
+    .core_clk            (core_clk),
     .rst                 (rst),
     .rst_n               (rst_n),
     .scan_en             (scan_en),

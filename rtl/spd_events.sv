@@ -6,6 +6,7 @@ module spd_events #(
   parameter int LANES = 2
 ) (
   input  logic                clk,
+  input  logic                core_clk,
   input  logic                rst,
   input  logic                rst_n,
   input  logic                scan_en,
@@ -235,14 +236,14 @@ module spd_events #(
     logic [27:0] energy;
 
     spd_clkgate u_flags_gate (
-      .clk       (clk),
+      .clk       (core_clk),
       .enable    (slot_write[s]),
       .scan_en   (scan_en),
       .gated_clk (flags_clock)
     );
 
     spd_clkgate u_energy_gate (
-      .clk       (clk),
+      .clk       (core_clk),
       .enable    (slot_energy_write[s]),
       .scan_en   (scan_en),
       .gated_clk (energy_clock)
@@ -275,7 +276,7 @@ module spd_events #(
   logic frame_clock;
 
   spd_clkgate u_frame_gate (
-    .clk       (clk),
+    .clk       (core_clk),
     .enable    (token_third),
     .scan_en   (scan_en),
     .gated_clk (frame_clock)
@@ -315,7 +316,7 @@ module spd_events #(
   logic arrival_clock;
 
   spd_clkgate u_arrival_gate (
-    .clk       (clk),
+    .clk       (core_clk),
     .enable    (rst | token_any | (|decide_slot)),
     .scan_en   (scan_en),
     .gated_clk (arrival_clock)
@@ -427,7 +428,7 @@ module spd_events #(
   logic lock_clock;
 
   spd_clkgate u_lock_gate (
-    .clk       (clk),
+    .clk       (core_clk),
     .enable    (rst | (|decide_slot) | (|lock_ready)),
     .scan_en   (scan_en),
     .gated_clk (lock_clock)
@@ -455,7 +456,7 @@ module spd_events #(
     logic [RECORD_BITS-1:0] entry;
 
     spd_clkgate u_entry_gate (
-      .clk       (clk),
+      .clk       (core_clk),
       .enable    (queue_push && queue_write_pointer == 4'(e)),
       .scan_en   (scan_en),
       .gated_clk (entry_clock)
@@ -501,7 +502,7 @@ module spd_events #(
   logic queue_clock;
 
   spd_clkgate u_queue_gate (
-    .clk       (clk),
+    .clk       (core_clk),
     .enable    (rst | queue_push | queue_pop),
     .scan_en   (scan_en),
     .gated_clk (queue_clock)
@@ -523,7 +524,7 @@ module spd_events #(
   logic response_row_clock;
 
   spd_clkgate u_response_row_gate (
-    .clk       (clk),
+    .clk       (core_clk),
     .enable    (resp_load),
     .scan_en   (scan_en),
     .gated_clk (response_row_clock)
@@ -536,7 +537,7 @@ module spd_events #(
   logic response_clock;
 
   spd_clkgate u_response_gate (
-    .clk       (clk),
+    .clk       (core_clk),
     .enable    (rst | resp_load | response_active),
     .scan_en   (scan_en),
     .gated_clk (response_clock)
@@ -560,7 +561,7 @@ module spd_events #(
   logic output_clock;
 
   spd_clkgate u_output_gate (
-    .clk       (clk),
+    .clk       (core_clk),
     .enable    (output_load),
     .scan_en   (scan_en),
     .gated_clk (output_clock)

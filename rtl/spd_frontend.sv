@@ -5,6 +5,7 @@ module spd_frontend #(
   parameter int LANES = 2
 ) (
   input  logic                clk,
+  input  logic                core_clk,
   input  logic                rst,
   input  logic                rst_n,
   input  logic                scan_en,
@@ -20,6 +21,7 @@ module spd_frontend #(
   input  logic                resp_busy,
   input  logic                resp_load,
   input  logic [LANES-1:0]    lanes_busy,
+  output logic                busy,
 
   output logic [3:0]          whiten_shift,
   output logic [3:0]          mean_shift,
@@ -322,11 +324,14 @@ module spd_frontend #(
     end
   end
 
-  spd_clkgate u_control_gate (
-    .clk       (clk),
-    .enable    (rst | clear_active | head_valid | in_frame | generating | dropping | in_packet
+  // Front end work in hand, which also keeps the core clock running
+  assign busy = clear_active | head_valid | skid_valid | in_frame | generating | dropping | in_packet
                 | flush_active | cov_flush_active | (cov_settle != 3'd0) | cov_read_pending
-                | request_pending | resp_load),
+                | request_pending | resp_load;
+
+  spd_clkgate u_control_gate (
+    .clk       (core_clk),
+    .enable    (rst | busy),
     .scan_en   (scan_en),
     .gated_clk (control_clock)
   );
@@ -421,7 +426,7 @@ module spd_frontend #(
   logic frame_count_clock;
 
   spd_clkgate u_frame_count_gate (
-    .clk       (clk),
+    .clk       (core_clk),
     .enable    (rst | frame_start | frame_end),
     .scan_en   (scan_en),
     .gated_clk (frame_count_clock)
@@ -446,7 +451,7 @@ module spd_frontend #(
   logic        payload_clock;
 
   spd_clkgate u_payload_gate (
-    .clk       (clk),
+    .clk       (core_clk),
     .enable    (payload_take & (packet_count != 3'd0) & (packet_count <= 3'd3)),
     .scan_en   (scan_en),
     .gated_clk (payload_clock)
@@ -460,7 +465,7 @@ module spd_frontend #(
   logic config_clock;
 
   spd_clkgate u_config_gate (
-    .clk       (clk),
+    .clk       (core_clk),
     .enable    (rst | commit_register),
     .scan_en   (scan_en),
     .gated_clk (config_clock)
@@ -507,7 +512,7 @@ module spd_frontend #(
     assign rising = register_data & ~enable_word;
 
     spd_clkgate u_enable_gate (
-      .clk       (clk),
+      .clk       (core_clk),
       .enable    (rst | word_write),
       .scan_en   (scan_en),
       .gated_clk (enable_clock)
@@ -522,7 +527,7 @@ module spd_frontend #(
     end
 
     spd_clkgate u_history_gate (
-      .clk       (clk),
+      .clk       (core_clk),
       .enable    (rst | word_write | (|history_set[32*w +: 32])),
       .scan_en   (scan_en),
       .gated_clk (history_clock)
@@ -737,7 +742,7 @@ module spd_frontend #(
   end
 
   spd_clkgate u_lookahead_gate (
-    .clk       (clk),
+    .clk       (core_clk),
     .enable    (rst | main_step | clear_active | commit),
     .scan_en   (scan_en),
     .gated_clk (lookahead_clock)
@@ -793,7 +798,7 @@ module spd_frontend #(
   end
 
   spd_clkgate u_window_gate (
-    .clk       (clk),
+    .clk       (core_clk),
     .enable    (main_step),
     .scan_en   (scan_en),
     .gated_clk (window_clock)
@@ -805,7 +810,7 @@ module spd_frontend #(
 
   // Tail register, samples 504..511
   spd_clkgate u_tail_gate (
-    .clk       (clk),
+    .clk       (core_clk),
     .enable    (frame_end),
     .scan_en   (scan_en),
     .gated_clk (tail_clock)
@@ -833,7 +838,7 @@ module spd_frontend #(
   // Covariance read request
 
   spd_clkgate u_request_gate (
-    .clk       (clk),
+    .clk       (core_clk),
     .enable    (rst | commit | request_pending),
     .scan_en   (scan_en),
     .gated_clk (request_clock)
@@ -848,7 +853,7 @@ module spd_frontend #(
   end
 
   spd_clkgate u_request_data_gate (
-    .clk       (clk),
+    .clk       (core_clk),
     .enable    (commit_cov_read),
     .scan_en   (scan_en),
     .gated_clk (request_data_clock)

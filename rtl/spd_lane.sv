@@ -58,7 +58,8 @@ module spd_lane #(
 
   output logic         resp_valid,
   output logic [255:0] resp_data,
-  output logic         busy
+  output logic         busy,
+  output logic         active
 );
 
   localparam int ROW_SHIFT = $clog2(LANES);
@@ -698,6 +699,9 @@ module spd_lane #(
   );
 
   assign busy = pipe_busy | (queue_count != 4'd0) | write_valid | coef_capture | cov_busy;
+
+  // Registers that still change after the front end and the pipeline go quiet
+  assign active = busy | config_change | tail_select;
 
   // A read and a write never meet on one bank, and lockout responses come in token order.
   // A disabled channel's entry keeps no row to compare.

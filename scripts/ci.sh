@@ -47,6 +47,7 @@ step signoff_function verdict_ok "$out/signoff_function.txt" \
 step bench_monitors env BENCH_OUT=build/ci/bench BENCH_THREADS=4 scripts/run_bench.sh
 step four_state make check-four-state
 step lanes4_bench make check-lanes4
+step root_gate_proof make prove
 
 echo "=== flow_to_placement: make ci-flow (started with the first step)"
 if wait $ci_flow; then

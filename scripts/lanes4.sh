@@ -8,7 +8,7 @@ cd "$root"
 lanes=4
 threads=${CHECK_THREADS:-3}
 run_limit=300
-out_dir=build/checks/lanes4
+out_dir=${LANES4_OUT:-build/checks/lanes4}
 model_dir=$out_dir/models
 object_dir=$out_dir/obj
 log_dir=$out_dir/logs
@@ -49,10 +49,17 @@ period_ns=$(design_query 'print(design["clocks"][0]["period_ns"])') || fail "no 
 mapfile -t runs < <(design_query '[print(p) for p in design["bench"]["plusargs"]]')
 [[ ${#runs[@]} -gt 0 ]] || fail "no bench plusargs in design.json"
 
+# Clock gate cases beyond the sign-off's twelve runs
+for name in reset config backpressure pause; do
+  runs+=("+test=$name +cases=tests/cases/gate")
+done
+
+monitor_files="tb/spd_engine_monitors.sv tb/spd_engine_gate_monitor.sv"
+
 # shellcheck disable=SC2086
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
   -DSPD_LANES=$lanes --top-module "$bench_top" -j "$threads" --Mdir "$object_dir" -o "$bench_top" \
-  "$model_dir"/*.v tb/ICGx1_ASAP7_75t_L.sv $rtl_files $bench_files tb/spd_engine_monitors.sv \
+  "$model_dir"/*.v tb/ICGx1_ASAP7_75t_L.sv $rtl_files $bench_files $monitor_files \
   > "$log_dir/build.log" 2>&1 || { tail -20 "$log_dir/build.log"; fail "Verilator build failed, see $log_dir/build.log"; }
 
 # The define must have reached the top: the model holds a lane with index LANES - 1
@@ -64,7 +71,7 @@ passed=0
 failed_runs=""
 for plusargs in "${runs[@]}"; do
   name=$(echo "$plusargs" | sed 's/^+//; s/ +/,/g')
-  log=$log_dir/$name.log
+  log=$log_dir/${name//\//-}.log
   # shellcheck disable=SC2086
   timeout "$run_limit" "$object_dir/$bench_top" $plusargs "+period_ns=$period_ns" > "$log" 2>&1
   status=$?
