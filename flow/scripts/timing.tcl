@@ -24,23 +24,6 @@ if {[info exists ::env(SPD_SDC_OUT)]} {
   write_sdc -no_timestamp $::env(SPD_SDC_OUT)
 }
 
-# Shift holds SE at 1 on the scan flops alone, so that each takes SI, and leaves the
-# ICGs' SE free. OpenSTA passes no clock edge through an ICG whose SE is held at 1, which
-# would leave every gated register untimed.
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-  set scan_enables {}
-  foreach flop [get_cells -filter "ref_name =~ SDFH*" *] {
-    foreach pin [get_pins -of_objects $flop] {
-      if {[get_property $pin lib_pin_name] eq "SE"} {
-        lappend scan_enables $pin
-      }
-    }
-  }
-  puts "shift: SE held at 1 on [llength $scan_enables] scan flops"
-  set_case_analysis 1 $scan_enables
-}
-
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1

@@ -74,8 +74,23 @@ if {$in_flow} {
     # Functional mode and capture: scan_en low
     set_case_analysis 0 [get_ports scan_en]
   } else {
-    # Shift: scan_en high, so every scan flop takes SI and every ICG is open
-    set_case_analysis 1 [get_ports scan_en]
+    # Shift: SE held at 1 on the scan flops, so that each takes SI. scan_en stays free at
+    # the ICGs, because OpenSTA passes no clock through an ICG whose SE is held at 1 and
+    # every gated register would go untimed. Spare flops keep their tied SE.
+    set scan_enables {}
+    foreach flop [get_cells -quiet -filter "ref_name =~ SDFH*" *] {
+      if {[string match spare_* [get_full_name $flop]]} {
+        continue
+      }
+      foreach pin [get_pins -of_objects $flop] {
+        if {[get_property $pin lib_pin_name] eq "SE"} {
+          lappend scan_enables $pin
+        }
+      }
+    }
+    if {[llength $scan_enables] > 0} {
+      set_case_analysis 1 $scan_enables
+    }
   }
 }
 
