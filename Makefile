@@ -100,7 +100,7 @@ $(eval $(call stage,taps,$(FLOORPLAN),))
 $(eval $(call stage,pdn,$(TAPS),))
 $(eval $(call stage,scan,$(PDN),))
 $(eval $(call stage,gpl,$(SCAN),$(SCRIPTS)/pins.tcl $(SCRIPTS)/scan_stitch.tcl $(SDC)))
-$(eval $(call stage,place,$(GPL),$(SDC)))
+$(eval $(call stage,place,$(GPL),$(SDC) $(SCRIPTS)/spares.tcl))
 
 # CI flow and checks
 # A check is mode:flow. Flow 1 leaves scan_en free as the flow does, and 0 holds it by

@@ -26,3 +26,11 @@ set scan_chains 8
 
 # Placement
 set place_density 0.62
+
+# Spare cells, one group for about every 4,000 placed cells of a unit. The kit has no
+# 2:1 mux, so AO22 with a spare inverter on the select stands in for one.
+set spare_cells_per_group 4000
+set spare_group_minimum 4
+set spare_cells {NAND2xp5_ASAP7_75t_L 2 NOR2xp33_ASAP7_75t_L 2 INVx2_ASAP7_75t_L 2 BUFx2_ASAP7_75t_L 1
+  AO22x1_ASAP7_75t_L 1 AOI21xp5_ASAP7_75t_L 1 OAI21xp5_ASAP7_75t_L 1 SDFHx1_ASAP7_75t_L 2}
+set spare_tie TIELOx1_ASAP7_75t_L

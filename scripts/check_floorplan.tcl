@@ -395,9 +395,17 @@ proc source_port {net} {
 set scan_flops 0
 set plain_flops 0
 set bad_enables 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[string match SDFH* $master]} {
+  if {[string match spare_* [$inst getName]]} {
+    # Spare flops stay outside the chains, tied off and untouched by the flow
+    if {[$inst isDoNotTouch]} {
+      incr spare_flops [string match SDFH* $master]
+    } else {
+      fail "spare cell [$inst getName] is not dont_touch"
+    }
+  } elseif {[string match SDFH* $master]} {
     incr scan_flops
     if {[source_port [[$inst findITerm SE] getNet]] ne "scan_en"} {
       incr bad_enables
@@ -462,7 +470,7 @@ if {$scan_chains != $target_chains} {
   fail "flow setting scan_chains $scan_chains, target $target_chains"
 }
 if {$chain_count == $target_chains && $chained == $scan_flops && $plain_flops == 0 && $scan_flops > 0} {
-  pass "scan: $scan_flops scan flops in $target_chains chains, SE on scan_en"
+  pass "scan: $scan_flops scan flops in $target_chains chains, SE on scan_en; $spare_flops spare flops outside them"
 } elseif {$chained != $scan_flops} {
   fail "$chained of $scan_flops scan flops are in chains"
 }

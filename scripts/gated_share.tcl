@@ -50,7 +50,7 @@ proc net_driver {net} {
   return NULL
 }
 
-# What drives a clock pin, back through buffers and inverters: icg, port, open or other
+# What drives a clock pin, back through buffers and inverters: icg, port, tied, open or other
 proc clock_source {iterm} {
   for {set depth 0} {$depth < 64} {incr depth} {
     set net [$iterm getNet]
@@ -69,6 +69,9 @@ proc clock_source {iterm} {
     if {[string match ICG* $master]} {
       return icg
     }
+    if {[string match TIE* $master]} {
+      return tied
+    }
     if {![regexp {^(BUF|INV|CKINV|HB)} $master]} {
       return other
     }
@@ -86,7 +89,7 @@ proc clock_source {iterm} {
 }
 
 # Flops by clock source
-set counts [dict create icg 0 port 0 open 0 other 0]
+set counts [dict create icg 0 port 0 tied 0 open 0 other 0]
 set ungated_by_unit [dict create]
 set flops 0
 foreach inst [$block getInsts] {
@@ -120,8 +123,8 @@ set share [expr {100.0 * $gated / $flops}]
 puts "design: $design"
 puts "flip-flops: $flops"
 puts "gated (clock from an ICG through buffers): $gated"
-puts [format "ungated: %d from the clk port, %d from other logic, %d with an open clock" \
-  [dict get $counts port] [dict get $counts other] [dict get $counts open]]
+puts [format "ungated: %d from the clk port, %d from other logic, %d tied off (spare flops), %d with an open clock" \
+  [dict get $counts port] [dict get $counts other] [dict get $counts tied] [dict get $counts open]]
 foreach {unit count} [lrange [lsort -stride 2 -index 1 -integer -decreasing $ungated_by_unit] 0 9] {
   puts "  ungated in $unit: $count"
 }

@@ -64,9 +64,17 @@ if {$root_fanout > $root_fanout_limit} {
 }
 
 # Flop, latch and SRAM sinks
+# Spare flops have their clock tied low
 set sinks {}
+set spare_sinks 0
 foreach pin [get_pins -hierarchical */CLK] {
-  if {[regexp {^(DFF|SDF|DHL|DLL)} [get_property [get_cells -of_objects $pin] ref_name]]} {
+  set cell [get_cells -of_objects $pin]
+  if {![regexp {^(DFF|SDF|DHL|DLL)} [get_property $cell ref_name]]} {
+    continue
+  }
+  if {[string match spare_* [get_full_name $cell]]} {
+    incr spare_sinks
+  } else {
     lappend sinks $pin
   }
 }
@@ -125,7 +133,7 @@ foreach entry $latencies {
 set mean [expr {$total / [llength $latencies]}]
 set skew [expr {$maximum - $minimum}]
 puts "design: $design, corner $corner, parasitics $parasitics, clk port fanout $root_fanout"
-puts "sinks: $flop_sinks flip-flop CLK pins, $macro_sinks SRAM clk pins"
+puts "sinks: $flop_sinks flip-flop CLK pins, $macro_sinks SRAM clk pins; $spare_sinks spare flops left out"
 puts [format "minimum %.1f ps at %s" $minimum $minimum_pin]
 puts [format "maximum %.1f ps at %s" $maximum $maximum_pin]
 set figures [format "insertion delay at %s (late arrivals): mean %.1f ps, maximum %.1f ps (limit %.1f ps), skew %.1f ps over %d sinks" \

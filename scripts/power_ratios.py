@@ -8,6 +8,11 @@ import sys
 IDLE_LIMIT = 0.15
 QUARTER_LIMIT = 0.40
 
+# Release 1.0's idle standard-cell power on the idle window (power-10 in runs/release-1.1.rst);
+# release 1.1 must at least halve it
+RELEASE_1_0_IDLE_MW = 1.178
+IDLE_REDUCTION = 0.5
+
 
 def fail(message):
     print(f"FAIL power_ratios: {message}")
@@ -59,6 +64,11 @@ def main():
         verdict = "PASS" if ratio <= limit else "FAIL"
         failed = failed or verdict == "FAIL"
         print(f"{verdict} power_ratios: {name} standard-cell power {100 * ratio:.2f}% (limit at most {100 * limit:.0f}%)")
+    idle_ceiling = IDLE_REDUCTION * RELEASE_1_0_IDLE_MW
+    verdict = "PASS" if idle <= idle_ceiling else "FAIL"
+    failed = failed or verdict == "FAIL"
+    print(f"{verdict} power_ratios: idle standard-cell power {idle:.4f} mW (at most {idle_ceiling:.4f} mW, "
+          f"half of release 1.0's {RELEASE_1_0_IDLE_MW:.3f} mW)")
     sys.exit(1 if failed else 0)
 
 

@@ -61,13 +61,32 @@ proc next_stages {net scan_out} {
   return $found
 }
 
-# Scan flop count
+proc tied_low {net} {
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Scan flop count. Spare flops have SI tied low and stay outside the chains.
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[tied_low [[$inst findITerm SI] getNet]]} {
+    incr spare_flops
+  } else {
     incr scan_flops
   }
 }
+puts "scan_chains: $spare_flops spare flops with SI tied low, outside the chains"
 
 # Chain table
 set table [open $::env(CHECK_OUT)/chains.txt w]

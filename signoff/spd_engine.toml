@@ -42,6 +42,20 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted by the flow after synthesis; scan_en low is the functional mode"
 
-# Power workload
+# Clock gate cases beyond the twelve runs in design.json
+[[extra_bench]]
+top = "spd_engine_tb"
+files = ["tb/spd_engine_tb.sv"]
+plusargs = [
+  "+test=reset +cases=tests/cases/gate",
+  "+test=config +cases=tests/cases/gate",
+  "+test=backpressure +cases=tests/cases/gate",
+  "+test=pause +cases=tests/cases/gate",
+]
+
+# Power workload, each load on its own window: the bench's load_start_ns and
+# load_end_ns leave out reset, the clear and the configuration before it
 [power]
 workload = "$workload"
+from_ns = "load_start_ns"
+to_ns = "load_end_ns"

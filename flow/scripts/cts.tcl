@@ -91,13 +91,25 @@ proc drives_memory {net} {
   return 0
 }
 
+# Core gate at the root: the H-tree hangs under it
+set core_gate ""
+foreach inst [$block getInsts] {
+  if {[is_clock_gate $inst] && [string match *u_core_gate* [$inst getName]]} {
+    set core_gate $inst
+  }
+}
+if {$core_gate eq ""} {
+  error "cts: no core clock gate"
+}
+set core_net [[$core_gate findITerm GCLK] getNet]
+
 # A memory's gate drives its clock pin directly, from next to the pin: the builder's
 # buffers under it put the larger macros 30 to 55 ps after the gated registers' mean.
 set collapsed {}
 set gates {}
 set memory_gates {}
 foreach inst [$block getInsts] {
-  if {![is_clock_gate $inst]} {
+  if {![is_clock_gate $inst] || $inst eq $core_gate} {
     continue
   }
   set gated_net [[$inst findITerm GCLK] getNet]
@@ -140,7 +152,7 @@ proc tree_buffers_from {net} {
 }
 
 set trunk_buffer BUFx24_ASAP7_75t_L
-set trunk [tree_buffers_from [[$block findBTerm clk] getNet]]
+set trunk [tree_buffers_from $core_net]
 foreach inst $trunk {
   $inst swapMaster [[ord::get_db] findMaster $trunk_buffer]
 }
@@ -157,14 +169,18 @@ proc drives_only_tree {inst} {
   return 1
 }
 
-# The root drives two buffers that each drive two more: the first level only doubles.
-# Without it the root drives the four quadrant buffers itself.
-set root_net [[$block findBTerm clk] getNet]
+# The builder's root under the core gate drives two buffers that each drive two more:
+# the first level only doubles, and goes. The core gate stands beside the root and drives
+# it alone. Sized up to drive the root's branches itself, the gate put the registers
+# 3 ps later still, because its clock pin loads the port three times as much.
 set root ""
-foreach iterm [$root_net getITerms] {
+foreach iterm [$core_net getITerms] {
   if {[$iterm getIoType] eq "INPUT" && [string match clkbuf_* [[$iterm getInst] getName]]} {
     set root [$iterm getInst]
   }
+}
+if {$root eq ""} {
+  error "cts: the core gate drives no tree buffer"
 }
 set first_level {}
 foreach iterm [[[$root findITerm Y] getNet] getITerms] {
@@ -173,15 +189,47 @@ foreach iterm [[[$root findITerm Y] getNet] getITerms] {
     lappend first_level [get_cells [$inst getName]]
   }
 }
+lassign [centre_um $root] root_x root_y
 set tree_count [llength [get_cells -quiet clkbuf_*]]
-if {[llength $first_level] > 0} {
-  remove_buffers {*}$first_level
-}
+remove_buffers {*}$first_level
 if {$tree_count - [llength [get_cells -quiet clkbuf_*]] != [llength $first_level]} {
   error "cts: removed [expr {$tree_count - [llength [get_cells -quiet clkbuf_*]]}] clock buffers, expected [llength $first_level]"
 }
-set trunk [tree_buffers_from [[$block findBTerm clk] getNet]]
-puts "buffers above the gates: [llength $trunk], [llength $first_level] removed under the root"
+set core_gate_size ICGx2_ASAP7_75t_L
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+$core_gate swapMaster [[ord::get_db] findMaster $core_gate_size]
+$core_gate setLocation [expr {int(($root_x - 3.0) * $dbu)}] [expr {int($root_y * $dbu)}]
+set core_net [[$core_gate findITerm GCLK] getNet]
+set trunk [tree_buffers_from $core_net]
+puts "buffers above the gates: [llength $trunk], [llength $first_level] removed under the core gate"
+
+# Always-on branch. The builder's buffers between the port and its few sinks go, and one
+# small buffer beside the core gate drives them all. Each sink's chain below sets its delay.
+set port_net [[$block findBTerm clk] getNet]
+set port_tree {}
+foreach inst [tree_buffers_from $port_net] {
+  lappend port_tree [get_cells [$inst getName]]
+}
+if {[llength $port_tree] > 0} {
+  remove_buffers {*}$port_tree
+}
+set always_on_pins {}
+foreach iterm [$port_net getITerms] {
+  if {[$iterm getIoType] eq "INPUT" && [$iterm getInst] ne $core_gate} {
+    lappend always_on_pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  }
+}
+set always_on_buffer BUFx4_ASAP7_75t_L
+insert_buffer -buffer_cell $always_on_buffer -net [get_nets [$port_net getName]] -load_pins $always_on_pins \
+  -location [list $root_x [expr {$root_y - 2.0}]] -buffer_name clock_always_on -net_name clock_always_on_net
+puts "always-on branch: [llength $always_on_pins] sinks, [llength $port_tree] builder buffers removed"
+
+# A strong buffer at the clock pin drives the 80 um to the core gate. Driven from the
+# port, the gate's clock pin saw a 108 ps edge at SS.
+set pin_buffer BUFx24_ASAP7_75t_L
+set pin_box [[$block findBTerm clk] getBBox]
+insert_buffer -buffer_cell $pin_buffer -net [get_nets [$port_net getName]] \
+  -location [list [um [$pin_box xMin]] [expr {[um [$pin_box yMax]] + 2.0}]] -buffer_name clock_pin -net_name clock_pin_net
 
 # Leaf buffers move to the centre of their registers: the builder left lane 0's stage 2
 # leaf buffer at one end of 15 registers over 55 um (final-02: 73.1 ps at TT at the far one)
@@ -323,7 +371,8 @@ proc rise_latency {iterm} {
   return $latest
 }
 
-proc behind_gate {iterm} {
+# The first clock gate above a pin, or "" for the port
+proc gate_above {iterm} {
   set net [$iterm getNet]
   while {1} {
     set source ""
@@ -333,33 +382,65 @@ proc behind_gate {iterm} {
       }
     }
     if {$source eq ""} {
-      return 0
+      return ""
     }
     if {[is_clock_gate $source]} {
-      return 1
+      return $source
     }
     set net [[$source findITerm A] getNet]
   }
 }
 
-# Target: mean gated latency
+proc behind_gate {iterm} {
+  return [expr {[gate_above $iterm] ne ""}]
+}
+
+proc under_core {iterm} {
+  global core_gate
+  set gate [gate_above $iterm]
+  while {$gate ne ""} {
+    if {$gate eq $core_gate} {
+      return 1
+    }
+    set gate [gate_above [$gate findITerm CLK]]
+  }
+  return 0
+}
+
+# Target: mean latency of the registers behind leaf gates under the core gate, and of
+# those leaf gates' clock pins
 set gated_total 0.0
 set gated_count 0
 set ungated {}
+set always_on_gates {}
 foreach inst [$block getInsts] {
-  if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+  if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
     continue
   }
   set iterm [$inst findITerm CLK]
-  if {[behind_gate $iterm]} {
+  set gate [gate_above $iterm]
+  if {$gate eq "" || $gate eq $core_gate} {
+    lappend ungated $iterm
+  } elseif {[under_core $iterm]} {
     set gated_total [expr {$gated_total + [rise_latency $iterm]}]
     incr gated_count
-  } else {
-    lappend ungated $iterm
   }
 }
 set target [expr {$gated_total / $gated_count}]
-puts [format "gated registers: %d, mean latency %.1f ps; ungated registers: %d" $gated_count $target [llength $ungated]]
+set gate_total 0.0
+set gate_count 0
+foreach inst $gates {
+  set iterm [$inst findITerm CLK]
+  if {[under_core $iterm]} {
+    set gate_total [expr {$gate_total + [rise_latency $iterm]}]
+    incr gate_count
+  } else {
+    lappend always_on_gates $inst
+  }
+}
+set gate_target [expr {$gate_total / $gate_count}]
+puts [format "gated registers: %d, mean latency %.1f ps; leaf gates: %d, mean %.1f ps; ungated registers: %d; always-on gates: %d" \
+  $gated_count $target $gate_count $gate_target [llength $ungated] [llength $always_on_gates]]
 
 # Ungated registers and memories get a chain of buffers up to the gated registers' mean.
 # Ungated registers take every edge, so their chains use the smallest buffer: in
@@ -388,6 +469,18 @@ foreach iterm $ungated {
   set count [add_chain $iterm $register_chain_buffer [centre_um [$iterm getInst]]]
   puts [format "ungated %s: %.1f ps, %d buffers" [[$iterm getInst] getName] $latency $count]
 }
+
+# Always-on gates take a chain up to the leaf gates' mean, so that their registers see
+# the same tree below as every other gate's
+set saved_target $target
+set target $gate_target
+foreach inst $always_on_gates {
+  set iterm [$inst findITerm CLK]
+  set latency [rise_latency $iterm]
+  set count [add_chain $iterm $memory_chain_buffer [centre_um $inst]]
+  puts [format "always-on gate %s: %.1f ps, %d buffers" [$inst getName] $latency $count]
+}
+set target $saved_target
 
 # A memory arrives a cluster level before the gated registers, since its gate drives it
 # through one buffer; its chain stands just south of the macro.

@@ -1,11 +1,8 @@
 # ECO on the final database
 set ::clock_tree_built 1
 source $::env(SPD_SCRIPTS)/load.tcl
-load_checkpoint $::env(SPD_IN)
 set_thread_count $::env(NUM_THREADS)
-source $::env(SPD_SCRIPTS)/trunk.tcl
 set reports $::env(SPD_OUT)
-set block [ord::get_db_block]
 # The margins cover nets routed again, which have no parasitics until the final
 # extraction. The hold margin also covers the 4 to 6 ps by which flat timing at the top
 # reads worse.
@@ -29,6 +26,20 @@ set spef [file rootname $::env(SPD_IN)].spef
 if {![file exists $spef]} {
   error "eco: no SPEF beside $::env(SPD_IN)"
 }
+
+# The SPEF goes in before the constraints, as in the sign-off, and again after them for
+# the SDC's port loads. The SDC's at_mean_arrival picks the port budgets' reference
+# register as it is read: with no wires it took one whose clock at FF came 21 ps after
+# the one that the sign-off takes, so hold repair saw s_axis_tlast at +24.0 ps where the
+# sign-off read +2.5 ps (final-11).
+read_db $::env(SPD_IN)
+set block [ord::get_db_block]
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+source $::env(SPD_SCRIPTS)/trunk.tcl
+foreach corner {SS FF} {
+  read_spef -corner $corner $spef
+}
+read_sdc $::env(SPD_SDC)
 foreach corner {SS FF} {
   read_spef -corner $corner $spef
 }

@@ -29,7 +29,20 @@ foreach net [$block getNets] {
   $net setNonDefaultRule NULL
 }
 set trunk_nets 0
-foreach net [tree_nets_from [[$block findBTerm clk] getNet]] {
+set tree_roots [list [[$block findBTerm clk] getNet]]
+foreach inst [$block getInsts] {
+  if {[string match *u_core_gate* [$inst getName]]} {
+    lappend tree_roots [[$inst findITerm GCLK] getNet]
+  }
+}
+if {[llength $tree_roots] != 2} {
+  error "grt: found [expr {[llength $tree_roots] - 1}] core clock gates"
+}
+set tree_nets {}
+foreach root $tree_roots {
+  lappend tree_nets {*}[tree_nets_from $root]
+}
+foreach net $tree_nets {
   set gates 0
   foreach iterm [$net getITerms] {
     if {[$iterm getIoType] eq "INPUT" && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {

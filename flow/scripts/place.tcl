@@ -5,6 +5,9 @@ set_thread_count $::env(NUM_THREADS)
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set reports $::env(SPD_OUT)
 
+# Spare cells, placed with the rest
+source $::env(SPD_SCRIPTS)/spares.tcl
+
 # A buffer at each port, and one tie cell a load: the scan swap's tie-low drove 41 pins
 # across the die (final-01: 2.8 ns edges at SS), and nine ports met logic directly.
 set port_buffer BUFx4_ASAP7_75t_L
@@ -40,7 +43,7 @@ report_design_area
 
 # Cell and area summary
 set block [ord::get_db_block]
-set counts [dict create cells 0 taps 0 macros 0 flops 0 gates 0 LVT 0 SLVT 0 RVT 0]
+set counts [dict create cells 0 taps 0 macros 0 flops 0 gates 0 spares 0 LVT 0 SLVT 0 RVT 0]
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -58,7 +61,9 @@ foreach inst [$block getInsts] {
   }
   dict incr counts cells
   set cell_area [expr {$cell_area + $area}]
-  if {[string match SDFH* $name]} {
+  if {[string match spare_* [$inst getName]]} {
+    dict incr counts spares
+  } elseif {[string match SDFH* $name]} {
     dict incr counts flops
   } elseif {[string match ICG* $name]} {
     dict incr counts gates
@@ -72,8 +77,9 @@ foreach inst [$block getInsts] {
 set core [$block getCoreArea]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set summary [open $reports/place_summary.rpt w]
-puts $summary [format "standard cells %d (scan flops %d, clock gates %d), taps %d, macros %d" \
-  [dict get $counts cells] [dict get $counts flops] [dict get $counts gates] [dict get $counts taps] [dict get $counts macros]]
+puts $summary [format "standard cells %d (scan flops %d, clock gates %d, spare cells and their ties %d), taps %d, macros %d" \
+  [dict get $counts cells] [dict get $counts flops] [dict get $counts gates] [dict get $counts spares] \
+  [dict get $counts taps] [dict get $counts macros]]
 puts $summary [format "cell area %.1f um2, macro area %.1f um2, core %.1f um2" $cell_area $macro_area $core_area]
 puts $summary [format "utilisation %.1f%% (cells and macros over the core)" [expr {100 * ($cell_area + $macro_area) / $core_area}]]
 foreach vt {LVT SLVT RVT} {

@@ -78,7 +78,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 # needs no hold buffer.
 set clusters [dict create]
 foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} {
+  if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
     continue
   }
   set leaf [[driver_of [[$inst findITerm CLK] getNet]] getInst]
@@ -151,6 +151,7 @@ foreach flop $flops {
 # Each strip runs north through its west half and back south through its east half, as
 # at placement. A cluster cut by a strip or half boundary goes on in the next part.
 set inside_links 0
+set always_on_count 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set first [expr {$chain * $flop_count / $scan_chains}]
   set last [expr {($chain + 1) * $flop_count / $scan_chains - 1}]
@@ -167,6 +168,19 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
       }
     }
   }
+
+  # Always-on flops end the chain, so that it crosses between the two branches once
+  set core_order {}
+  set always_on_order {}
+  foreach flop $order {
+    if {[under_core [[lindex $flop 0] findITerm CLK]]} {
+      lappend core_order $flop
+    } else {
+      lappend always_on_order $flop
+    }
+  }
+  set order [concat $core_order $always_on_order]
+  incr always_on_count [llength $always_on_order]
 
   set previous [lindex $heads $chain]
   set previous_leaf ""
@@ -190,6 +204,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   $tail connect $previous
   puts "restitch: chain $chain has [llength $order] flops"
 }
+puts "restitch: $always_on_count always-on flops at the chains' ends"
 puts "restitch: $inside_links of [expr {$flop_count - $scan_chains}] links between flops share a leaf buffer, [dict size $clusters] leaf buffers"
 
 # Buffers of old links removed
