@@ -5,7 +5,8 @@ CHECK_OPENROAD = openroad -exit -no_init -threads $(CHECK_THREADS)
 
 # Checks' own temporary files
 CHECK_TMP := $(CURDIR)/build/checks/tmp
-CHECK_TARGETS := check-four-state check-lanes4 check-gating check-vt check-power check-insertion check-scan
+CHECK_TARGETS := check-four-state check-lanes4 check-gating check-vt check-power check-insertion check-scan \
+  check-capture
 $(CHECK_TARGETS): export TMPDIR := $(CHECK_TMP)
 $(CHECK_TMP):
 	mkdir -p $@
@@ -14,12 +15,13 @@ $(CHECK_TMP):
 CHECK_DESIGN ?= $(FLOW)/place/$(TOP).odb
 CHECK_CTS ?= $(FLOW)/cts/$(TOP).odb
 CHECK_SCAN ?= $(FLOW)/place/$(TOP).odb
+CHECK_CAPTURE ?= $(FLOW)/cts/$(TOP).odb
 CHECK_CASE ?= config
 POWER_FULL ?= build/signoff_power/full/report.json
 POWER_QUARTER ?= build/signoff_power/quarter/report.json
 POWER_IDLE ?= build/signoff_power/idle/report.json
 
-.PHONY: checks $(CHECK_TARGETS)
+.PHONY: checks prove $(CHECK_TARGETS)
 checks: $(CHECK_TARGETS)
 
 # Four-state reset check
@@ -50,3 +52,13 @@ check-insertion: | $(CHECK_TMP)
 # Scan flush
 check-scan: | $(CHECK_TMP)
 	env CHECK_THREADS=$(CHECK_THREADS) scripts/scan_flush.sh $(CHECK_SCAN)
+
+# Capture through the root clock gate
+check-capture: | $(CHECK_TMP)
+	env CHECK_THREADS=$(CHECK_THREADS) scripts/scan_capture.sh $(CHECK_CAPTURE)
+
+# Root clock gate proof
+prove:
+	mkdir -p build/formal
+	env SPD_FILES="$(RTL)" SPD_LANES=$(LANES) SPD_OUT=build/formal yosys -q -l build/formal/model.log -c scripts/root_gate_proof.tcl
+	sby -f -d build/formal/prove scripts/root_gate_proof.sby
