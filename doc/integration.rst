@@ -50,11 +50,11 @@ file                              content
 The kit's extraction rules hold one RC corner, so the two SPEF files carry the same
 extraction: the ECO stage's, with the same rules and via resistances as the sign-off's.
 
-In ``spd_engine_shift.sdc`` scan enable is held at 1 by case analysis. OpenSTA then
-passes no clock edge through the ICGs, whose test enable is ``scan_en``, and leaves
-every gated register untimed. The shift reports in ``timing/`` therefore hold the SE
-pins of the scan flops at 1 and leave ``scan_en`` free at the ICGs. They also time
-``scan_en`` itself to the ICGs within the 10 ns cycle.
+In ``spd_engine_shift.sdc`` the SE pins of the scan flops are held at 1 by case
+analysis, and ``scan_en`` stays free at the ICGs. Held at the port, it would stop
+OpenSTA from passing a clock edge through any ICG, and every gated register would go
+untimed. The shift mode therefore times every chain link, and ``scan_en`` itself to
+the ICGs within the 10 ns cycle. The sign-off reads the same constraints.
 
 Pins
 ====
@@ -224,6 +224,89 @@ edge, like any input of the hub's budget (360 ps).
 The coefficient rows keep their contents through a reset, and ``CH_EN`` resets to 0, so
 firmware writes the coefficients and then ``CH_EN`` before the first frame. The full
 sequence is in the specification, section Reset.
+
+Root clock gate
+===============
+
+The engine clears a frame in 256 cycles and then waits for the rest of a 33 us sample
+period, so most of its life is idle. A kit ICG at the root of the tree, ``u_core_gate``,
+stops the clock of every register except 77 always-on flops while the engine has no
+work. The always-on flops are the reset register ``rst``, the front end's ``phase`` and
+``s_axis_tready``, the input head and skid registers with their valid flags,
+``m_axis_tvalid``, and the event unit's ``events_room``, ``events_idle`` and
+``resp_busy``. A beat is therefore always taken, and the core clock runs from the next
+edge.
+
+========  ==============================================================================
+pin       connection
+========  ==============================================================================
+``CLK``   ``clk``, through one BUFx24 beside the clock pin
+``ENA``   ``core_enable``, the OR of ``rst``, the front end's busy flags, each lane's
+          activity, ``resp_busy``, ``m_axis_tvalid`` and the inverse of ``events_idle``,
+          all taken from registers
+``SE``    ``scan_en``
+``GCLK``  ``core_clk``, which feeds every leaf gate and the two lanes' ``coef_capture``
+========  ==============================================================================
+
+``make prove`` proves on the RTL that the gate never loses an update: whenever
+``core_enable`` is 0, every leaf gate and memory enable under ``core_clk`` is 0 and every
+register clocked by it directly keeps its value. The gate's timing is ordinary ICG
+timing, with its clock pin early: it sees the edge 36 ps after the pin at SS, while the
+enable comes from registers clocked at the mean. The worst enable path starts at a
+lane's copy of the shift settings and runs through that lane's activity flag, with 24.7
+ps of setup slack at SS (final-12, after the ECO).
+
+In shift, ``scan_en`` at 1 opens every ICG, the root gate included, so every register is
+clocked and the chains shift as before. In capture the root gate is one more gate in the
+clock path. Its enable is computed from the scanned-in state like any leaf gate's, and a
+register behind it captures only when both its leaf gate's enable and ``core_enable`` are
+1. The ATPG model must therefore include the root gate. The always-on flops are placed at
+the ends of their chains (68 in chain 1, 4 in chain 2, 2 each in chains 3 and 4, 1 in
+chain 5), so each chain crosses between the two branches once.
+
+``make check-capture`` checks this on a stitched netlist. We shift a pattern in, apply
+one clock edge with ``scan_en`` at 0, shift the result out and compare every flop whose
+captured value follows from the RTL.
+
+=======  ==============================  ===========  =========  ========================  ==========
+pattern  scanned-in state                root gate    root gate  flops checked             mismatched
+                                         enable       edges
+=======  ==============================  ===========  =========  ========================  ==========
+reset    ``rst`` at 1, ``rst_n`` at 0,   1            1          1,286 behind the root     0
+         the rest random                                         gate and 9 always-on,
+                                                                 against reset values
+hold     every term of ``core_enable``   0            0          10,817 behind the root    0
+         idle, the rest random                                   gate, against the values
+                                                                 shifted in
+=======  ==============================  ===========  =========  ========================  ==========
+
+The always-on flops are not compared in the hold pattern because they may change. With
+the root gate's enable tied to 1 in the netlist, the hold capture changed 454 flops
+behind the gate and the check failed. These figures are from the clock-tree database of
+commit ba5202b; the netlist after the ECO was not checked this way.
+
+Spare cells
+===========
+
+After tape-out only metal can change, so the block carries 384 spare cells for metal
+fixes, placed after global placement in 32 groups spread over each unit's own cells.
+Each group has one tie-low cell on every input (the flops' clock, data, scan input and
+scan enable too), and its cells and tie net are dont_touch, so repair and the ECO leave
+them alone. The spare flops stay outside the scan chains.
+
+==============  ======  =====  =====================================================
+unit            groups  cells  cells of each group
+==============  ======  =====  =====================================================
+lane 0          12      144    2 NAND2xp5, 2 NOR2xp33, 2 INVx2, 1 BUFx2, 1 AO22x1,
+                                1 AOI21xp5, 1 OAI21xp5, 2 SDFHx1, and a TIELOx1
+lane 1          12      144    the same
+event unit      4       48     the same
+front end       4       48     the same
+==============  ======  =====  =====================================================
+
+The kit has no 2:1 mux, so an AO22 with a spare inverter on the select stands in for
+one. The spares count in the cell total, the utilisation and the leakage. Names start
+with ``spare_``, then the unit and the group (``spare_gen_lane_0_3_nand2xp5_1``).
 
 Scan
 ====

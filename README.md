@@ -12,13 +12,17 @@ covariance with its next seven neighbours, which firmware reads back. One clock,
 
 ![routed block](runs/final-11.png)
 
-**State.** Release 1.0 is commit 3267e1e. Its hand-off database is final-11: `make
-signoff` at 3267e1e from an empty `build/` in a clean clone with an empty HOME, in
-`build/flow/eco`. The whole sign-off ends in **SIGNOFF PASS (28 checks pass, the lock
-included; not applicable: frozen, antenna, rebuilt, levels, faults, record)**, all 14 steps
-of `make signoff` pass, and the release run, `signoff run --release` on that database at
-the same commit, gives **SIGNOFF PASS with 29 checks** (`runs/release-1.0.rst`). Nothing
-is pending. The figures below come from final-11 unless a row names another run.
+**State.** Release 1.0 (commit 3267e1e) is the last release; the README's tables below
+still give its figures (final-11). The work for release 1.1 (a clock gate at the root of
+the tree, 384 spare cells, power on each load's own window, shift constraints that time
+every chain link) is at HEAD, and its build is final-13 (`runs/release-1.1.rst`):
+`make signoff` from an empty `build/` in a clean clone of 22d94f1, whose checkout moved
+to 8886b62 (leakage recovery withdrawn) before the ECO stage. Its whole sign-off gives
+**SIGNOFF PASS (27 checks)**, with setup +9.9 ps at SS and hold +2.5 ps at FF; 13 of 14
+steps pass, and the power step fails on its new idle target: idle standard-cell power
+0.639 mW on its window, against at most 0.589 mW (half of release 1.0's 1.178 mW).
+Quarter and idle ratios are 34.63% and 1.85%; insertion delay at SS after the ECO is
+300.3 ps mean and 334.9 ps latest (66.2 ps skew). Release 1.1 is not declared.
 
 **RTL freeze.** The outline was frozen at commit `33506a6` (13,595 um2 of standard cells
 and 11,204 um2 of memories at 54%, core 263.25 x 175.50 um, die 266.49 x 177.66 um) and is
@@ -140,25 +144,22 @@ function steps (11 passed, 0 failed).
 
 ## Open
 
-No target is open and signoff/pending is empty. These remain as weaknesses and notes:
+Release 1.1 items still open (final-13 and final-12, `runs/release-1.1.rst`):
 
-- Hold at FF has 2.5 ps, on the input `s_axis_tlast` to `u_frontend.skid_last` (final-08:
-  8.7 ps, between registers). That margin rests on the port's input delay in the SDC.
-- The ECO's own router can end with markers on the clock trunk nets that it routes again
-  (133 at 41fcb33, of the trunk rule's spacing; 0 in final-11); the sign-off's router
-  check, which holds those nets to the LEF's spacing, found none in either, and DRC and
-  LVS pass. Its iterations spent about 15 minutes on them in final-08.
-- A fanout bound of 32 loads in repair_design was tried (final-05a) and withdrawn: it
-  built trees of weak buffers on the lanes' operand nets, and global route read -46.5 ps
-  after repair. Nets of 32 loads and more stay, listed with their slews in
-  `runs/final-11-fanout-SS.txt` and `-FF.txt`.
-- The first `make` of a run prints `make: TMPDIR value .../build/flow/tmp: No such file
-  or directory` and uses `/tmp` until the folder exists; the databases repeat either way.
-- Mutants 0 and 14 survive in the sign-off; the lane monitors catch them in the
-  project's own benches (Verification).
-- Figures that rest on the memories' typical-only views are estimates: setup and hold on
-  every path to or from a memory pin (with the 10% derate), macro power, and IR drop,
-  which rests on the assumed macro power.
+- Idle standard-cell power 0.639 mW, against half of release 1.0's (0.589 mW). The
+  always-on branch's balance chains take 0.159 mW and leakage about 0.41 mW. A leakage
+  recovery in the ECO reached 0.499 mW (final-12) but broke setup at SS (-11.8 ps), and
+  was withdrawn.
+- Mean clock arrival at SS is 300.3 ps after the ECO (302.5 ps at the final stage),
+  against release 1.0's 271.7 ps within 5 ps: the root gate adds a stage, and six
+  placements of it were tried. Skew at the final stage is 93.8 ps (one late cluster).
+- Hold at FF is still +2.5 ps on `s_axis_tlast`.
+- DRC with four further seeds, the release run, and a build from one commit were not run.
+- Mutants 0, 6 and 14 survive in the sign-off's draw at HEAD (27 of 30): the lane
+  monitors catch 0 and 14, and the clock gate monitor and `make prove` catch 6.
+- CI (`.ci/run` on a clean clone of 8886b62): 12 passed, 0 failed, 1,547 s.
+
+Release 1.0's weaknesses stand as listed in its README at 3267e1e.
 
 ## Release 1.0
 
