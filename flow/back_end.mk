@@ -13,17 +13,20 @@ FINAL := $(FLOW)/final/$(TOP).odb
 FINAL_GDS := $(FLOW)/final/$(TOP).gds
 ECO := $(FLOW)/eco/$(TOP).odb
 ECO_GDS := $(FLOW)/eco/$(TOP).gds
+RECOVER := $(FLOW)/recover/$(TOP).odb
+RECOVER_GDS := $(FLOW)/recover/$(TOP).gds
 
 TRUNK := $(SCRIPTS)/trunk.tcl
 VIEWS := $(SCRIPTS)/final_views.tcl
 STREAM := $(SCRIPTS)/stream.sh
 
-.PHONY: cts grt route finish eco
+.PHONY: cts grt route finish eco recover
 cts: $(CTS_REPAIR)
 grt: $(GRT)
 route: $(DRT)
 finish: $(FINAL_GDS)
 eco: $(ECO_GDS)
+recover: $(RECOVER_GDS)
 
 # $(call back_stage,folder,script,input,further inputs,corners)
 define back_stage
@@ -43,12 +46,18 @@ $(eval $(call back_stage,final,finish,$(DRT),$(SDC) $(VIEWS),$(BACK_CORNERS)))
 # ECO on the final extraction
 $(eval $(call back_stage,eco,eco,$(FINAL),$(SDC) $(TRUNK) $(VIEWS) $(FLOW)/final/$(TOP).spef,$(BACK_CORNERS)))
 
+# Leakage recovery on the ECO's extraction
+$(eval $(call back_stage,recover,recover,$(ECO),$(SDC) $(TRUNK) $(VIEWS) $(FLOW)/eco/$(TOP).spef,$(BACK_CORNERS)))
+
 # GDS
 $(FINAL_GDS): $(FINAL) $(STREAM)
 	$(call run,stream,$(STREAM) $(FLOW)/final $(TOP))
 
 $(ECO_GDS): $(ECO) $(STREAM)
 	$(call run,stream,$(STREAM) $(FLOW)/eco $(TOP))
+
+$(RECOVER_GDS): $(RECOVER) $(STREAM)
+	$(call run,stream,$(STREAM) $(FLOW)/recover $(TOP))
 
 # Layout pictures
 define picture_rule
@@ -58,7 +67,9 @@ $(FLOW)/$(1)/$(TOP).png: $(2) $(SCRIPTS)/picture.tcl $(SCRIPTS)/picture.py
 endef
 $(eval $(call picture_rule,final,$(FINAL)))
 $(eval $(call picture_rule,eco,$(ECO)))
+$(eval $(call picture_rule,recover,$(RECOVER)))
 
-.PHONY: picture-final picture-eco
+.PHONY: picture-final picture-eco picture-recover
 picture-final: $(FLOW)/final/$(TOP).png
 picture-eco: $(FLOW)/eco/$(TOP).png
+picture-recover: $(FLOW)/recover/$(TOP).png

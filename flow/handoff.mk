@@ -4,7 +4,7 @@
 ifdef VIEWS_FROM
 HANDOFF_FROM ?= $(patsubst %/,%,$(dir $(VIEWS_FROM)))
 endif
-HANDOFF_FROM ?= $(FLOW)/eco
+HANDOFF_FROM ?= $(FLOW)/recover
 HANDOFF_DIR ?= build/handoff
 HANDOFF_WORK ?= $(HANDOFF_DIR)_work
 HANDOFF_STAGE := $(notdir $(HANDOFF_FROM))

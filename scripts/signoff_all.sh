@@ -6,7 +6,7 @@ cd "$(dirname "$0")/.."
 threads=${NUM_THREADS:-8}
 flow=${FLOW:-build/flow}
 out=${SIGNOFF_OUT:-build/signoff_run}
-database=$flow/eco/spd_engine.odb
+database=$flow/recover/spd_engine.odb
 mkdir -p "$out"
 passed=0
 failed=0
@@ -38,8 +38,8 @@ signed_off() {
   [ "$status" -eq 0 ] && [ "$(tail -n 1 "$log" | cut -d' ' -f1-2)" = "SIGNOFF PASS" ]
 }
 
-# Flow to GDS, ECO included
-step flow make eco picture-eco NUM_THREADS="$threads" FLOW="$flow"
+# Flow to GDS, ECO and leakage recovery included
+step flow make recover picture-recover NUM_THREADS="$threads" FLOW="$flow"
 if [ ! -f "$database" ]; then
   echo "no hand-off database $database"
   echo "make signoff: FAIL (flow did not finish)"
@@ -47,13 +47,13 @@ if [ ! -f "$database" ]; then
 fi
 
 # Background sign-off beside hand-off
-signed_off "$out/whole.txt" signoff run signoff/spd_engine.toml -j "$threads" -D stage=eco --record \
+signed_off "$out/whole.txt" signoff run signoff/spd_engine.toml -j "$threads" -D stage=recover --record \
   --out "$out/whole" >/dev/null &
 whole=$!
-step handoff make handoff NUM_THREADS=4 FLOW="$flow" HANDOFF_FROM="$flow/eco" HANDOFF_DIR=build/handoff
+step handoff make handoff NUM_THREADS=4 FLOW="$flow" HANDOFF_FROM="$flow/recover" HANDOFF_DIR=build/handoff
 
 # Project checks
-step insertion env CHECK_SPEF="$flow/eco/spd_engine.spef" make check-insertion CHECK_CTS="$database"
+step insertion env CHECK_SPEF="$flow/recover/spd_engine.spef" make check-insertion CHECK_CTS="$database"
 step gating make check-gating CHECK_DESIGN="$database"
 step vt make check-vt CHECK_DESIGN="$database"
 step floorplan make check-floorplan CHECK_FLOORPLAN="$flow/floorplan/spd_engine.odb" \
@@ -61,7 +61,7 @@ step floorplan make check-floorplan CHECK_FLOORPLAN="$flow/floorplan/spd_engine.
 step utilisation_end env CHECK_DESIGN="$database" openroad -exit -no_init -threads 1 scripts/utilisation.tcl
 step scan make check-scan CHECK_SCAN="$database"
 for corner in SS FF; do
-  step fanout_$corner env CHECK_DESIGN="$database" CHECK_SPEF="$flow/eco/spd_engine.spef" CHECK_CORNER=$corner \
+  step fanout_$corner env CHECK_DESIGN="$database" CHECK_SPEF="$flow/recover/spd_engine.spef" CHECK_CORNER=$corner \
     openroad -exit -no_init -threads 1 scripts/fanout_nets.tcl
 done
 step four_state make check-four-state

@@ -5,7 +5,7 @@ design = "design.json"
 
 [vars]
 workload = "test=workload"
-stage = "final"                 # -D stage=eco signs off the ECO's database
+stage = "final"                 # -D stage=recover signs off the released database
 
 # Implementation files
 [files]

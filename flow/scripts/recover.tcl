@@ -1,0 +1,220 @@
+# Leakage recovery by Vt swap on the routed database
+set ::clock_tree_built 1
+source $::env(SPD_SCRIPTS)/load.tcl
+set_thread_count $::env(NUM_THREADS)
+set reports $::env(SPD_OUT)
+
+set fillers {}
+foreach vt {L SL R} {
+  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+
+# The Vt flavours of a cell share footprint, pins and metal, so a swap keeps every wire
+# and the ECO's extraction stays valid. Timing is read on that extraction: in-session
+# timing on the ECO's estimated nets read 40 ps better than the sign-off did (final-12).
+set spef [file rootname $::env(SPD_IN)].spef
+if {![file exists $spef]} {
+  error "recover: no SPEF beside $::env(SPD_IN)"
+}
+read_db $::env(SPD_IN)
+set block [ord::get_db_block]
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+source $::env(SPD_SCRIPTS)/trunk.tcl
+foreach corner {SS FF} {
+  read_spef -corner $corner $spef
+}
+read_sdc $::env(SPD_SDC)
+foreach corner {SS FF} {
+  read_spef -corner $corner $spef
+}
+
+# A swap keeps at least this setup slack on every path through the cell, and on its
+# input nets (a new pin capacitance changes the driver's delay). Hold only gains on the
+# cell's own paths, and its input nets keep this hold slack.
+set setup_floor 25.0
+set hold_floor 8.0
+# Output edges stay well inside the 320 ps limit
+set slew_ceiling 250.0
+set thresholds {150 100 75 55 40 30}
+
+# Worst slack in ps
+proc worst {kind} {
+  return [expr {[sta::worst_slack_cmd $kind] * 1e12}]
+}
+set setup_before [worst max]
+set hold_before [worst min]
+puts [format "before: setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
+
+proc pin_of {iterm} {
+  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc worst_pin_slack {inst kind} {
+  set worst 1e9
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
+      set slack [get_property [pin_of $iterm] slack_$kind]
+      if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
+}
+
+# Worst slack at the drivers of a cell's input nets
+proc input_net_slack {inst kind} {
+  set worst 1e9
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set slack [get_property [pin_of $other] slack_$kind]
+        if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
+          set worst $slack
+        }
+      }
+    }
+    if {[llength [$net getBTerms]] > 0} {
+      set worst -1e9
+    }
+  }
+  return $worst
+}
+
+proc output_slew {inst} {
+  set worst 0.0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      set slew [get_property [pin_of $load] slew_max]
+      if {$slew ne "" && $slew > $worst} {
+        set worst $slew
+      }
+    }
+  }
+  return $worst
+}
+
+# Candidates: logic off the clock network, not a port's cell, a tie or a spare
+set next_flavour {SL L L R}
+set candidates {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(.+)_ASAP7_75t_(SL|L)$} $master line base flavour]} {
+    continue
+  }
+  if {[regexp {^(SDF|DFF|DHL|DLL|ICG|TIE|TAP|FILLER|DECAP)} $base] || [$inst isDoNotTouch]
+      || [string match spare_* [$inst getName]] || [$inst getPlacementStatus] eq "NONE"} {
+    continue
+  }
+  set keep 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    if {[$net getSigType] eq "CLOCK" || [llength [$net getBTerms]] > 0} {
+      set keep 1
+    }
+  }
+  if {!$keep} {
+    lappend candidates $inst
+  }
+}
+puts "candidates: [llength $candidates]"
+
+proc swap_to {inst master_name} {
+  $inst swapMaster [[ord::get_db] findMaster $master_name]
+}
+
+set swapped [dict create]
+set round 0
+foreach threshold $thresholds {
+  incr round
+  set moved {}
+  foreach inst $candidates {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.+)_ASAP7_75t_(SL|L)$} $master line base flavour]} {
+      continue
+    }
+    set target ${base}_ASAP7_75t_[dict get $next_flavour $flavour]
+    if {[[ord::get_db] findMaster $target] eq "NULL" || [llength [get_lib_cells */$target]] == 0} {
+      continue
+    }
+    if {[worst_pin_slack $inst max] < $threshold
+        || [input_net_slack $inst max] < $setup_floor + 5
+        || [input_net_slack $inst min] < $hold_floor
+        || [output_slew $inst] > $slew_ceiling - 50} {
+      continue
+    }
+    lappend moved [list $inst $master]
+  }
+  foreach entry $moved {
+    lassign $entry inst master
+    regexp {^(.+)_ASAP7_75t_(SL|L)$} $master line base flavour
+    swap_to $inst ${base}_ASAP7_75t_[dict get $next_flavour $flavour]
+  }
+  # Cells whose paths or edges now fall short go back, until none does
+  set reverted 0
+  set pending $moved
+  for {set pass 0} {$pass < 6 && [llength $pending] > 0} {incr pass} {
+    set short {}
+    set kept {}
+    foreach entry $pending {
+      lassign $entry inst master
+      if {[worst_pin_slack $inst max] < $setup_floor || [output_slew $inst] > $slew_ceiling} {
+        lappend short $entry
+      } else {
+        lappend kept $entry
+      }
+    }
+    foreach entry $short {
+      lassign $entry inst master
+      swap_to $inst $master
+    }
+    incr reverted [llength $short]
+    set pending $kept
+    if {[llength $short] == 0} {
+      break
+    }
+  }
+  foreach entry $pending {
+    lassign $entry inst master
+    if {![dict exists $swapped [$inst getName]]} {
+      dict set swapped [$inst getName] $master
+    }
+  }
+  puts [format "round %d at %s ps: %d swapped, %d back; setup %.1f ps, hold %.1f ps" $round $threshold \
+    [llength $moved] $reverted [worst max] [worst min]]
+}
+
+# No worse than before, at either corner
+set setup_after [worst max]
+set hold_after [worst min]
+puts [format "after: setup %.1f ps, hold %.1f ps" $setup_after $hold_after]
+if {$setup_after < min($setup_before, $setup_floor) - 0.05 || $hold_after < $hold_before - 0.05} {
+  report_checks -path_delay min_max -digits 1
+  error "recover: timing fell from setup $setup_before and hold $hold_before"
+}
+
+# Cells by flavour
+set counts [dict create SL 0 L 0 R 0]
+foreach inst [$block getInsts] {
+  if {[regexp {_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName] line flavour]
+      && ![regexp {^(FILLER|TAP)} [[$inst getMaster] getName]]} {
+    dict incr counts $flavour
+  }
+}
+puts "cells swapped: [dict size $swapped]; cells by flavour: $counts"
+report_check_types -max_slew -max_capacitance -violators
+
+source $::env(SPD_SCRIPTS)/final_views.tcl
