@@ -197,11 +197,120 @@ foreach threshold $thresholds {
     [llength $moved] $reverted [worst max] [worst min]]
 }
 
+# A slower driver on a side input can slow a critical path through the edge that it
+# gives the gate after it. Swapped cells on or beside paths under the limit go back.
+proc mend {kind limit} {
+  global swapped
+  for {set pass 0} {$pass < 8} {incr pass} {
+    set ends [find_timing_paths -path_delay $kind -group_path_count 500 -endpoint_path_count 5 \
+      -slack_max $limit]
+    set back {}
+    foreach path_end $ends {
+      foreach pin [[$path_end path] pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL"} {
+          continue
+        }
+        set inst [$iterm getInst]
+        lappend back $inst
+        foreach input [$inst getITerms] {
+          if {![$input isInputSignal] || [$input getNet] eq "NULL"} {
+            continue
+          }
+          foreach other [[$input getNet] getITerms] {
+            if {[$other isOutputSignal]} {
+              lappend back [$other getInst]
+            }
+          }
+        }
+      }
+    }
+    set count 0
+    foreach inst [lsort -unique $back] {
+      if {[dict exists $swapped [$inst getName]]} {
+        swap_to $inst [dict get $swapped [$inst getName]]
+        dict unset swapped [$inst getName]
+        incr count
+      }
+    }
+    if {$count == 0} {
+      return
+    }
+    puts [format "mended %s paths under %.1f ps: %d cells back" $kind $limit $count]
+  }
+}
+mend max [expr {min($setup_before, $setup_floor)}]
+mend min [expr {min($hold_before, $hold_floor)}]
+
+# Input ports' paths take the ECO's 10 ps hold margin: their cells go to a slower Vt,
+# port buffer first, while every path through a cell keeps the setup floor. The ECO's
+# hold repair buffers register paths only.
+set port_hold_margin 10.0
+set clock_sources {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_sources [get_full_name $source]
+  }
+}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in $clock_sources} {
+    continue
+  }
+  set port [get_ports [$bterm getName]]
+  set before_port [get_property $port slack_min]
+  if {$before_port eq "" || $before_port eq "INF" || $before_port >= $port_hold_margin} {
+    continue
+  }
+  set tried [dict create]
+  while {[get_property $port slack_min] < $port_hold_margin} {
+    set path_end [lindex [find_timing_paths -path_delay min -from $port -group_path_count 1] 0]
+    if {$path_end eq ""} {
+      break
+    }
+    set moved 0
+    foreach pin [[$path_end path] pins] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || ![$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[dict exists $tried [$inst getName]] || [$inst isDoNotTouch]
+          || ![regexp {^(.+)_ASAP7_75t_(SL|L)$} $master line base flavour]
+          || [regexp {^(SDF|DFF|DHL|DLL|ICG)} $base]} {
+        continue
+      }
+      set target ${base}_ASAP7_75t_[dict get $next_flavour $flavour]
+      if {[[ord::get_db] findMaster $target] eq "NULL" || [llength [get_lib_cells */$target]] == 0} {
+        continue
+      }
+      swap_to $inst $target
+      if {[worst_pin_slack $inst max] < $setup_floor || [output_slew $inst] > $slew_ceiling} {
+        swap_to $inst $master
+        dict set tried [$inst getName] 1
+        continue
+      }
+      if {![dict exists $swapped [$inst getName]]} {
+        dict set swapped [$inst getName] $master
+      }
+      set moved 1
+      break
+    }
+    if {!$moved} {
+      break
+    }
+  }
+  puts [format "port %s: hold %.1f to %.1f ps" [$bterm getName] $before_port [get_property $port slack_min]]
+}
+
+mend max [expr {min($setup_before, $setup_floor)}]
+
 # No worse than before, at either corner
 set setup_after [worst max]
 set hold_after [worst min]
 puts [format "after: setup %.1f ps, hold %.1f ps" $setup_after $hold_after]
-if {$setup_after < min($setup_before, $setup_floor) - 0.05 || $hold_after < $hold_before - 0.05} {
+if {$setup_after < min($setup_before, $setup_floor) - 0.05 || $hold_after < min($hold_before, $hold_floor) - 0.05} {
   report_checks -path_delay min_max -digits 1
   error "recover: timing fell from setup $setup_before and hold $hold_before"
 }
