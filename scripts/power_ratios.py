@@ -13,6 +13,10 @@ QUARTER_LIMIT = 0.40
 RELEASE_1_0_IDLE_MW = 1.178
 IDLE_REDUCTION = 0.5
 
+# One 33 us sample period at 1.1 GHz, and the frames that fall in it
+SAMPLE_PERIOD_CYCLES = 36300
+FRAME_CYCLES = {"ordinary": 256, "covariance": 512}
+
 
 def fail(message):
     print(f"FAIL power_ratios: {message}")
@@ -69,6 +73,11 @@ def main():
     failed = failed or verdict == "FAIL"
     print(f"{verdict} power_ratios: idle standard-cell power {idle:.4f} mW (at most {idle_ceiling:.4f} mW, "
           f"half of release 1.0's {RELEASE_1_0_IDLE_MW:.3f} mW)")
+    # A frame at full-load power, the rest of the period at idle
+    for frame, cycles in FRAME_CYCLES.items():
+        average = (cycles * full + (SAMPLE_PERIOD_CYCLES - cycles) * idle) / SAMPLE_PERIOD_CYCLES
+        print(f"sample period with one {frame} frame ({cycles} of {SAMPLE_PERIOD_CYCLES} cycles): "
+              f"standard cells {average:.4f} mW on average")
     sys.exit(1 if failed else 0)
 
 
