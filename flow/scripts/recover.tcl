@@ -24,9 +24,17 @@ foreach corner {SS FF} {
   read_spef -corner $corner $spef
 }
 read_sdc $::env(SPD_SDC)
-foreach corner {SS FF} {
-  read_spef -corner $corner $spef
+
+# A swap drops the parasitics of the nets on the cell's pins, which then read as bare
+# pins (a register's clock to output fell from 54 to 29 ps at FF in a trial), so every
+# batch of swaps is followed by the extraction again.
+proc refresh {} {
+  global spef
+  foreach corner {SS FF} {
+    read_spef -corner $corner $spef
+  }
 }
+refresh
 
 # A swap keeps at least this setup slack on every path through the cell, and on its
 # input nets (a new pin capacitance changes the driver's delay). Hold only gains on the
@@ -36,6 +44,9 @@ set hold_floor 8.0
 # Output edges stay well inside the 320 ps limit
 set slew_ceiling 250.0
 set thresholds {150 100 75 55 40 30}
+# Below this slack only SLVT cells move: SLVT is most of the leakage, and LVT to RVT on
+# such paths mostly went back in a trial (22,282 of 24,901 at 55 ps)
+set rvt_threshold 75
 
 # Worst slack in ps
 proc worst {kind} {
@@ -104,6 +115,45 @@ proc output_slew {inst} {
   return $worst
 }
 
+# The clock network, traced from the clock port through every cell up to the registers'
+# and memories' clock pins. Balance chains and the always-on branch are built in the tree
+# stage by odb, and their nets are not all typed CLOCK.
+set clock_insts [dict create]
+set queue {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getName] eq "clk"} {
+    lappend queue [$bterm getNet]
+  }
+}
+if {[llength $queue] == 0} {
+  error "recover: no clk port"
+}
+set seen_nets [dict create]
+while {[llength $queue] > 0} {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  if {[dict exists $seen_nets [$net getName]]} {
+    continue
+  }
+  dict set seen_nets [$net getName] 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[$inst isBlock] || [regexp {^(SDF|DFF|DHL|DLL)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    dict set clock_insts [$inst getName] 1
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend queue [$output getNet]
+      }
+    }
+  }
+}
+puts "clock network: [dict size $clock_insts] cells on [dict size $seen_nets] nets"
+
 # Candidates: logic off the clock network, not a port's cell, a tie or a spare
 set next_flavour {SL L L R}
 set candidates {}
@@ -113,7 +163,8 @@ foreach inst [$block getInsts] {
     continue
   }
   if {[regexp {^(SDF|DFF|DHL|DLL|ICG|TIE|TAP|FILLER|DECAP)} $base] || [$inst isDoNotTouch]
-      || [string match spare_* [$inst getName]] || [$inst getPlacementStatus] eq "NONE"} {
+      || [string match spare_* [$inst getName]] || [$inst getPlacementStatus] eq "NONE"
+      || [dict exists $clock_insts [$inst getName]]} {
     continue
   }
   set keep 0
@@ -134,67 +185,6 @@ puts "candidates: [llength $candidates]"
 
 proc swap_to {inst master_name} {
   $inst swapMaster [[ord::get_db] findMaster $master_name]
-}
-
-set swapped [dict create]
-set round 0
-foreach threshold $thresholds {
-  incr round
-  set moved {}
-  foreach inst $candidates {
-    set master [[$inst getMaster] getName]
-    if {![regexp {^(.+)_ASAP7_75t_(SL|L)$} $master line base flavour]} {
-      continue
-    }
-    set target ${base}_ASAP7_75t_[dict get $next_flavour $flavour]
-    if {[[ord::get_db] findMaster $target] eq "NULL" || [llength [get_lib_cells */$target]] == 0} {
-      continue
-    }
-    if {[worst_pin_slack $inst max] < $threshold
-        || [input_net_slack $inst max] < $setup_floor + 5
-        || [input_net_slack $inst min] < $hold_floor
-        || [output_slew $inst] > $slew_ceiling - 50} {
-      continue
-    }
-    lappend moved [list $inst $master]
-  }
-  foreach entry $moved {
-    lassign $entry inst master
-    regexp {^(.+)_ASAP7_75t_(SL|L)$} $master line base flavour
-    swap_to $inst ${base}_ASAP7_75t_[dict get $next_flavour $flavour]
-  }
-  # Cells whose paths or edges now fall short go back, until none does
-  set reverted 0
-  set pending $moved
-  for {set pass 0} {$pass < 6 && [llength $pending] > 0} {incr pass} {
-    set short {}
-    set kept {}
-    foreach entry $pending {
-      lassign $entry inst master
-      if {[worst_pin_slack $inst max] < $setup_floor || [output_slew $inst] > $slew_ceiling} {
-        lappend short $entry
-      } else {
-        lappend kept $entry
-      }
-    }
-    foreach entry $short {
-      lassign $entry inst master
-      swap_to $inst $master
-    }
-    incr reverted [llength $short]
-    set pending $kept
-    if {[llength $short] == 0} {
-      break
-    }
-  }
-  foreach entry $pending {
-    lassign $entry inst master
-    if {![dict exists $swapped [$inst getName]]} {
-      dict set swapped [$inst getName] $master
-    }
-  }
-  puts [format "round %d at %s ps: %d swapped, %d back; setup %.1f ps, hold %.1f ps" $round $threshold \
-    [llength $moved] $reverted [worst max] [worst min]]
 }
 
 # A slower driver on a side input can slow a critical path through the edge that it
@@ -236,9 +226,77 @@ proc mend {kind limit} {
     if {$count == 0} {
       return
     }
+    refresh
     puts [format "mended %s paths under %.1f ps: %d cells back" $kind $limit $count]
   }
 }
+set swapped [dict create]
+set round 0
+foreach threshold $thresholds {
+  incr round
+  set moved {}
+  foreach inst $candidates {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.+)_ASAP7_75t_(SL|L)$} $master line base flavour]
+        || ($flavour eq "L" && $threshold < $rvt_threshold)} {
+      continue
+    }
+    set target ${base}_ASAP7_75t_[dict get $next_flavour $flavour]
+    if {[[ord::get_db] findMaster $target] eq "NULL" || [llength [get_lib_cells */$target]] == 0} {
+      continue
+    }
+    if {[worst_pin_slack $inst max] < $threshold
+        || [input_net_slack $inst max] < $setup_floor + 5
+        || [input_net_slack $inst min] < $hold_floor
+        || [output_slew $inst] > $slew_ceiling - 50} {
+      continue
+    }
+    lappend moved [list $inst $master]
+  }
+  foreach entry $moved {
+    lassign $entry inst master
+    regexp {^(.+)_ASAP7_75t_(SL|L)$} $master line base flavour
+    swap_to $inst ${base}_ASAP7_75t_[dict get $next_flavour $flavour]
+  }
+  refresh
+  # Cells whose paths or edges now fall short go back, until none does
+  set reverted 0
+  set pending $moved
+  for {set pass 0} {$pass < 6 && [llength $pending] > 0} {incr pass} {
+    set short {}
+    set kept {}
+    foreach entry $pending {
+      lassign $entry inst master
+      if {[worst_pin_slack $inst max] < $setup_floor || [output_slew $inst] > $slew_ceiling} {
+        lappend short $entry
+      } else {
+        lappend kept $entry
+      }
+    }
+    foreach entry $short {
+      lassign $entry inst master
+      swap_to $inst $master
+    }
+    if {[llength $short] > 0} {
+      refresh
+    }
+    incr reverted [llength $short]
+    set pending $kept
+    if {[llength $short] == 0} {
+      break
+    }
+  }
+  foreach entry $pending {
+    lassign $entry inst master
+    if {![dict exists $swapped [$inst getName]]} {
+      dict set swapped [$inst getName] $master
+    }
+  }
+  mend max [expr {min($setup_before, $setup_floor)}]
+  puts [format "round %d at %s ps: %d swapped, %d back; setup %.1f ps, hold %.1f ps" $round $threshold \
+    [llength $moved] $reverted [worst max] [worst min]]
+}
+
 mend max [expr {min($setup_before, $setup_floor)}]
 mend min [expr {min($hold_before, $hold_floor)}]
 
@@ -276,7 +334,7 @@ foreach bterm [$block getBTerms] {
       }
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
-      if {[dict exists $tried [$inst getName]] || [$inst isDoNotTouch]
+      if {[dict exists $tried [$inst getName]] || [$inst isDoNotTouch] || [dict exists $clock_insts [$inst getName]]
           || ![regexp {^(.+)_ASAP7_75t_(SL|L)$} $master line base flavour]
           || [regexp {^(SDF|DFF|DHL|DLL|ICG)} $base]} {
         continue
@@ -286,8 +344,10 @@ foreach bterm [$block getBTerms] {
         continue
       }
       swap_to $inst $target
+      refresh
       if {[worst_pin_slack $inst max] < $setup_floor || [output_slew $inst] > $slew_ceiling} {
         swap_to $inst $master
+        refresh
         dict set tried [$inst getName] 1
         continue
       }
