@@ -24,17 +24,11 @@ foreach corner {SS FF} {
   read_spef -corner $corner $spef
 }
 read_sdc $::env(SPD_SDC)
-
-# A swap drops the parasitics of the nets on the cell's pins, which then read as bare
-# pins (a register's clock to output fell from 54 to 29 ps at FF in a trial), so every
-# batch of swaps is followed by the extraction again.
-proc refresh {} {
-  global spef
-  foreach corner {SS FF} {
-    read_spef -corner $corner $spef
-  }
+# The SPEF goes in again for the SDC's port loads. A swap keeps the extraction of its
+# nets: a trial read the same arrivals after a swap with and without reading it again.
+foreach corner {SS FF} {
+  read_spef -corner $corner $spef
 }
-refresh
 
 # A swap keeps at least this setup slack on every path through the cell, and on its
 # input nets (a new pin capacitance changes the driver's delay). Hold only gains on the
@@ -226,7 +220,6 @@ proc mend {kind limit} {
     if {$count == 0} {
       return
     }
-    refresh
     puts [format "mended %s paths under %.1f ps: %d cells back" $kind $limit $count]
   }
 }
@@ -258,7 +251,6 @@ foreach threshold $thresholds {
     regexp {^(.+)_ASAP7_75t_(SL|L)$} $master line base flavour
     swap_to $inst ${base}_ASAP7_75t_[dict get $next_flavour $flavour]
   }
-  refresh
   # Cells whose paths or edges now fall short go back, until none does
   set reverted 0
   set pending $moved
@@ -276,9 +268,6 @@ foreach threshold $thresholds {
     foreach entry $short {
       lassign $entry inst master
       swap_to $inst $master
-    }
-    if {[llength $short] > 0} {
-      refresh
     }
     incr reverted [llength $short]
     set pending $kept
@@ -344,10 +333,8 @@ foreach bterm [$block getBTerms] {
         continue
       }
       swap_to $inst $target
-      refresh
       if {[worst_pin_slack $inst max] < $setup_floor || [output_slew $inst] > $slew_ceiling} {
         swap_to $inst $master
-        refresh
         dict set tried [$inst getName] 1
         continue
       }
