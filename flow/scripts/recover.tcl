@@ -181,14 +181,16 @@ proc swap_to {inst master_name} {
   $inst swapMaster [[ord::get_db] findMaster $master_name]
 }
 
-# A slower driver on a side input can slow a critical path through the edge that it
-# gives the gate after it. Swapped cells on or beside paths under the limit go back.
-proc mend {kind limit} {
+# A swapped cell changes a path that it is not on: as a load of a path net by its pin
+# capacitance, and as a driver of a side input, or of that driver's input, by the edge
+# that it passes on. Swapped cells within $depth such steps of a path under the limit go back.
+proc mend {kind limit {depth 1}} {
   global swapped
   for {set pass 0} {$pass < 8} {incr pass} {
     set ends [find_timing_paths -path_delay $kind -group_path_count 500 -endpoint_path_count 5 \
       -slack_max $limit]
-    set back {}
+    set near [dict create]
+    set frontier {}
     foreach path_end $ends {
       foreach pin [[$path_end path] pins] {
         set iterm [sta::sta_to_db_pin $pin]
@@ -196,24 +198,39 @@ proc mend {kind limit} {
           continue
         }
         set inst [$iterm getInst]
-        lappend back $inst
+        dict set near [$inst getName] $inst
+        lappend frontier $inst
+        # Loads of the path's nets
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          foreach load [[$iterm getNet] getITerms] {
+            dict set near [[$load getInst] getName] [$load getInst]
+          }
+        }
+      }
+    }
+    # Drivers of the inputs, $depth levels back
+    for {set level 0} {$level < $depth} {incr level} {
+      set next {}
+      foreach inst [lsort -unique $frontier] {
         foreach input [$inst getITerms] {
           if {![$input isInputSignal] || [$input getNet] eq "NULL"} {
             continue
           }
           foreach other [[$input getNet] getITerms] {
             if {[$other isOutputSignal]} {
-              lappend back [$other getInst]
+              dict set near [[$other getInst] getName] [$other getInst]
+              lappend next [$other getInst]
             }
           }
         }
       }
+      set frontier $next
     }
     set count 0
-    foreach inst [lsort -unique $back] {
-      if {[dict exists $swapped [$inst getName]]} {
-        swap_to $inst [dict get $swapped [$inst getName]]
-        dict unset swapped [$inst getName]
+    dict for {name inst} $near {
+      if {[dict exists $swapped $name]} {
+        swap_to $inst [dict get $swapped $name]
+        dict unset swapped $name
         incr count
       }
     }
@@ -351,13 +368,21 @@ foreach bterm [$block getBTerms] {
   puts [format "port %s: hold %.1f to %.1f ps" [$bterm getName] $before_port [get_property $port slack_min]]
 }
 
-mend max [expr {min($setup_before, $setup_floor)}]
-
-# No worse than before, at either corner
+# No worse than before, at either corner, mending further out where a path fell
+set setup_target [expr {min($setup_before, $setup_floor)}]
+set hold_target [expr {min($hold_before, $hold_floor)}]
+foreach depth {1 2 3 4} {
+  if {[worst max] < $setup_target - 0.05} {
+    mend max $setup_target $depth
+  }
+  if {[worst min] < $hold_target - 0.05} {
+    mend min $hold_target $depth
+  }
+}
 set setup_after [worst max]
 set hold_after [worst min]
 puts [format "after: setup %.1f ps, hold %.1f ps" $setup_after $hold_after]
-if {$setup_after < min($setup_before, $setup_floor) - 0.05 || $hold_after < min($hold_before, $hold_floor) - 0.05} {
+if {$setup_after < $setup_target - 0.05 || $hold_after < $hold_target - 0.05} {
   report_checks -path_delay min_max -digits 1
   error "recover: timing fell from setup $setup_before and hold $hold_before"
 }
