@@ -8,10 +8,10 @@ reset, the probe-hub stream on the west edge, the event stream on the east edge 
 test ports on the south edge. Signals are routed on M1 to M7 inside the block, and the
 supplies come in on M9.
 
-The figures below come from the run final-11, ``make signoff`` of commit 3267e1e from
-an empty ``build/`` in a clean clone, in ``build/flow/eco``. Its whole sign-off gives
-SIGNOFF PASS, every step of ``make signoff`` passes, and the release run on its database
-gives SIGNOFF PASS. Each table names the run that made its figures: the
+The figures below come from the run final-14, ``make signoff`` at commit 135a0cd on a
+build whose stages to the ECO were made from an empty ``build/`` in a clean clone of
+629dae4 (``runs/release-1.1.rst``); the hand-off database is ``build/flow/recover``. Its
+whole sign-off gives SIGNOFF PASS and every step of ``make signoff`` passes. Each table names the run that made its figures: the
 sign-off of that database, the project's own checks on it, or the hand-off build
 (``make handoff``) from it.
 
@@ -101,19 +101,22 @@ with the late derate of 5% and the SDC's driver (BUFx4) on the pin, by
 ======  =========  =========  ==========  =========  ==================================
 corner  mean       minimum    maximum     limit      run
 ======  =========  =========  ==========  =========  ==================================
-SS      271.7 ps   238.5 ps   333.2 ps    350 ps     final-11, project check
-FF      174.3 ps   151.6 ps   214.9 ps    none       final-11, project check
+SS      300.3 ps   268.6 ps   334.9 ps    350 ps     final-14, project check
+FF      191.7 ps   167.1 ps   217.4 ps    none       final-14, project check
 ======  =========  =========  ==========  =========  ==================================
 
-The minimum is the clock pin of lane 0's covariance memory, and the maximum one of lane
-0's covariance product registers. The port budgets count from the mean, which is what the
-neighbours balance to.
+At SS the minimum is the event unit's ``response_beat[0]`` and the maximum
+``m_axis_tvalid``, both on the always-on branch; at FF the minimum is the front end's
+``head_data[3]`` and the maximum one of lane 0's ``product`` registers. The root clock gate
+adds a stage, so the mean is 28.6 ps later than release 1.0's (271.7 ps at SS). The port
+budgets count from the mean, which is what the neighbours balance to: a parent balanced
+to release 1.0 must move its tree by that much.
 
 ============================================  ========  =======  ==================
 figure                                        value     limit    run
 ============================================  ========  =======  ==================
-skew of the port registers at SS              23.3 ps   45.5 ps  final-11, sign-off
-worst clock pin slew at TT                    45.2 ps   60 ps    final-11, sign-off
+skew of the port registers at SS              36.3 ps   45.5 ps  final-14, sign-off
+worst clock pin slew at TT                    37.5 ps   60 ps    final-14, sign-off
 ============================================  ========  =======  ==================
 
 The timing models carry the tree as ``min_clock_tree_path`` and ``max_clock_tree_path``
@@ -123,8 +126,8 @@ derates:
 ======  ======================  ======================  ==============================
 corner  min_clock_tree_path     max_clock_tree_path     run
 ======  ======================  ======================  ==============================
-SS      195.7 ps                295.5 ps                hand-off of final-11
-FF      129.9 ps                196.3 ps                hand-off of final-11
+SS      234.9 ps                310.3 ps                hand-off of final-14
+FF      149.6 ps                202.7 ps                hand-off of final-14
 ======  ======================  ======================  ==============================
 
 These are smaller than the table above by the driver's delay (about 26 ps at SS) and the
@@ -159,18 +162,17 @@ derates, against the sign-off of the same database:
 =====  ======  ============  ==========  ==================  =================
 mode   corner  setup         hold        sign-off setup      sign-off hold
 =====  ======  ============  ==========  ==================  =================
-func   SS      +9.4 ps       +7.9 ps     +9.4 ps             +7.9 ps
-func   FF      +208.7 ps     +2.5 ps     +208.7 ps           +2.5 ps
-shift  SS      +4,703.5 ps   +20.3 ps    +6,593.6 ps         +7.9 ps
-shift  FF      +5,661.0 ps   +4.8 ps     +6,729.7 ps         +2.5 ps
+func   SS      +9.9 ps       +23.8 ps    +9.9 ps             +23.8 ps
+func   FF      +184.7 ps     +2.5 ps     +184.7 ps           +2.5 ps
+shift  SS      +4,161.8 ps   +23.8 ps    +4,161.8 ps         +23.8 ps
+shift  FF      +5,441.7 ps   +2.5 ps     +5,441.7 ps         +2.5 ps
 =====  ======  ============  ==========  ==================  =================
 
-The hand-off figures are from the hand-off views of final-11 and the sign-off figures
-from its sign-off. The functional figures agree. In shift the hand-off reports add the
-paths that the sign-off's figures do not show: ``scan_en`` to the ICGs (the setup
-figures). Both worst hold paths start at inputs (``m_axis_tready`` at SS, ``s_axis_tlast``
-at FF); the hand-off's shift SDC counts input delays from another reference register
-(``u_events.resp_busy``), so its shift hold figures read higher than the sign-off's.
+The hand-off figures are from the hand-off views of final-14 and the sign-off figures
+from its sign-off, and they agree in both modes: the shift SDC holds SE at 1 on the scan
+flops and leaves ``scan_en`` free at the ICGs, so both time every chain link and
+``scan_en`` to the ICGs (the shift setup figures). The worst hold at FF is a chain link
+in lane 0 (``history[30]`` to ``history[19]``), and at SS the same link.
 
 Timing models
 =============
@@ -192,10 +194,10 @@ output loads and the derates. The models therefore:
 that corner under the same conditions, computed in the same process from the database
 and its parasitics: each output's arrival at its SDC load, and for each input the worst
 of arrival, capture latency and setup or hold time over its endpoints. The views of
-final-11 agree within 0.05 ps, against a tolerance of 1 ps.
+final-14 agree within 0.04 ps, against a tolerance of 1 ps.
 
 The arcs count from the edge at the ``clk`` pin, so they include the block's insertion
-delay. An input must hold for up to 177 ps at SS (123 ps at FF) after the edge reaches
+delay. An input must hold for up to 168 ps at SS (120 ps at FF) after the edge reaches
 the pin, which a neighbour whose registers are clocked with this block's, one insertion
 delay after the pin, meets by construction.
 
@@ -324,11 +326,11 @@ odd number:
 =======================  =======  ==========================  ==========================
 chains                   flops    scan_out against scan_in    run
 =======================  =======  ==========================  ==========================
-1, 2, 3, 5, 6, 7         1,362    same polarity               final-11, project check
-0, 4                     1,361    inverted                    final-11, project check
+1, 2, 3, 5, 6, 7         1,362    same polarity               final-14, project check
+0, 4                     1,361    inverted                    final-14, project check
 =======================  =======  ==========================  ==========================
 
-``make check-scan`` flushed 256 bits through every chain of final-11's netlist, which is
+``make check-scan`` flushed 256 bits through every chain of final-14's netlist, which is
 the hand-off netlist, at 100 MHz with no mismatch. The ATPG tool reads each flop's
 polarity from the netlist.
 
@@ -339,16 +341,24 @@ Power is the sign-off's analysis at TT on the routed netlist, with activity from
 testbench. Full load is back-to-back frames with every channel enabled and a covariance
 frame every Nth, quarter load has 128 channels enabled, and idle has no frames.
 
-=======  ===========  ===========  ================  =======================  ==========
-load     total        memories     standard cells    share of full load       run
-=======  ===========  ===========  ================  =======================  ==========
-full     50.66 mW     27.04 mW     23.62 mW          100%                     final-11
-quarter  27.73 mW     19.20 mW     8.53 mW           36.10% (limit 40%)       final-11
-idle     18.14 mW     16.57 mW     1.58 mW           6.67% (limit 15%)        final-11
-=======  ===========  ===========  ================  =======================  ==========
+=======  ========  =================  ===================  ================  ===================  ==========
+load     total     memories, Liberty  memories, assumed    standard cells    share of full load   run
+=======  ========  =================  ===================  ================  ===================  ==========
+full     65.50 mW  17.10 mW           14.80 mW             33.60 mW          100%                 final-14
+quarter  31.57 mW  5.17 mW            14.80 mW             11.59 mW          34.50% (limit 40%)   final-14
+idle     16.33 mW  1.03 mW            14.80 mW             0.503 mW          1.50% (limit 15%)    final-14
+=======  ========  =================  ===================  ================  ===================  ==========
 
-The limits apply to standard-cell power. The memories' share is what their typical-only
-Liberty states, so it is an estimate.
+Each load is averaged over its own window, from the bench's ``load_start_ns`` to
+``load_end_ns``, so reset, the clear and the configuration before it are left out. The
+sign-off adds the specification's assumed full-access power of the eight memories to
+what their typical-only Liberty gives, at every load, so the memories' figures are
+estimates; at idle their Liberty part is leakage only. The limits apply to standard-cell
+power.
+
+Over one 33 us sample period (36,300 cycles), with one frame at full-load power and the
+rest at idle, the standard cells average 0.736 mW with an ordinary frame and 0.970 mW
+with a covariance frame (final-14).
 
 For IR drop the specification assumes each memory at full access: 3.0 mW a 256x256,
 2.0 mW a 256x128 and 1.2 mW a 256x64, 14.8 mW for the eight.
@@ -371,8 +381,8 @@ VSS    6.62 + 21.6 k um, k = 0 to 11         12
 ======  ===================  =======  ==========================
 rail    static drop          limit    run
 ======  ===================  =======  ==========================
-VDD     0.52% (3.66 mV)      2%       final-11, sign-off
-VSS     0.58% (4.05 mV)      2%       final-11, sign-off
+VDD     0.72% (5.05 mV)      2%       final-14, sign-off
+VSS     0.68% (4.73 mV)      2%       final-14, sign-off
 ======  ===================  =======  ==========================
 
 The sign-off feeds each net ideally over the whole length of its twelve M9 straps. The
@@ -405,7 +415,7 @@ Building the views again
 =====================================================  ===========================================
 command                                                what it builds
 =====================================================  ===========================================
-``make handoff``                                       every view above from ``build/flow/eco``,
+``make handoff``                                       every view above from ``build/flow/recover``,
                                                        with the check and ``MANIFEST``
 ``make handoff HANDOFF_FROM=build/flow/final``         the same from another stage's database
 ``make views``                                         Liberty, LEF, SDC, SPEF and timing with

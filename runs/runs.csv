@@ -33,3 +33,7 @@ final-10,eco,9.4,0.0,2.5,0,0,,122360,ECO of 31a4da7 on final-10; SIGNOFF PASS 28
 final-10b,eco,9.4,0.0,2.5,0,0,26895,122360,ECO of 6baa4ec on final-10's stages; late clusters' copy at their centre; insertion delay 333.2 ps at SS; make signoff PASS; SIGNOFF PASS 28 checks; --release PASS
 final-11,eco,9.4,0.0,2.5,0,0,26895,122360,make signoff of 3267e1e from an empty build in a clean clone; 14 of 14 steps PASS; SIGNOFF PASS 28 checks; every stage database byte-equal to final-10b
 release-1.0,eco,9.4,0.0,2.5,0,0,26895,122360,signoff run --release at 3267e1e on final-11's database; SIGNOFF PASS 29 checks
+power-10,eco,9.4,0.0,2.5,0,0,26895,122360,release 1.0's database (final-11) with power on each load's own window; idle 1.178 mW; full 34.674 mW; quarter 34.03%
+final-12,eco,-11.8,,,0,,,120813,22d94f1 with leakage recovery inside the ECO; trial sign-off of timing fails setup at SS; idle 0.499 mW
+final-13,eco,9.9,0.0,2.5,0,0,,120813,make signoff from an empty build of 22d94f1 moved to 8886b62 before the ECO; SIGNOFF PASS 27 checks; 13 of 14 steps; idle 0.639 mW over 0.589 mW
+final-14,recover,9.9,0.0,2.5,0,0,26639,120813,synthesis to ECO from an empty build of 629dae4; recovery and later at 135a0cd; SIGNOFF PASS 28 checks; make signoff 14 of 14; idle 0.503 mW

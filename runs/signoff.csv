@@ -11,8 +11,8 @@ spd_engine,excepted_endpoints,0
 spd_engine,exceptions,2
 spd_engine,hold_slack_ns,0.002533
 spd_engine,period_ns,0.909
-spd_engine,power_mw,66.3888
-spd_engine,setup_slack_ns,0.009935
+spd_engine,power_mw,65.5045
+spd_engine,setup_slack_ns,0.009934
 spd_engine,synth_cells,113800
 spd_engine,timed_endpoints,46370
 spd_engine,wire_length_um,673031
