@@ -4,8 +4,8 @@ Design review
 
 These faults were found in the plan before design work, by working through ordinary
 operation, limits and errors, and the budgets (R1 to R9), and in a second pass (S1 to
-S4). The root clock gate added for idle power was reviewed the same way (G1 to G7). A row
-stays open until its covering run passes.
+S4). The root clock gate added for idle power was worked through the same way (G1 to
+G7). A row stays open until its covering run passes.
 
 Testbench runs are named as in ``design.json`` (``test=NAME``). The state column gives the
 result of the last run named in the README.

@@ -10,92 +10,129 @@ on a 64-bit AXI4-Stream output. Every Nth frame a covariance unit updates each c
 covariance with its next seven neighbours, which firmware reads back. One clock, 1.1 GHz
 (909 ps) at SS; eight kit SRAM macros; full scan.
 
-![routed block](runs/final-11.png)
+![routed block](runs/final-14.png)
 
-**State.** Release 1.0 (commit 3267e1e) is the last release; the README's tables below
-still give its figures (final-11). The work for release 1.1 (a clock gate at the root of
-the tree, 384 spare cells, power on each load's own window, shift constraints that time
-every chain link) is at HEAD, and its build is final-13 (`runs/release-1.1.rst`):
-`make signoff` from an empty `build/` in a clean clone of 22d94f1, whose checkout moved
-to 8886b62 (leakage recovery withdrawn) before the ECO stage. Its whole sign-off gives
-**SIGNOFF PASS (27 checks)**, with setup +9.9 ps at SS and hold +2.5 ps at FF; 13 of 14
-steps pass, and the power step fails on its new idle target: idle standard-cell power
-0.639 mW on its window, against at most 0.589 mW (half of release 1.0's 1.178 mW).
-Quarter and idle ratios are 34.63% and 1.85%; insertion delay at SS after the ECO is
-300.3 ps mean and 334.9 ps latest (66.2 ps skew). Release 1.1 is not declared.
+**State.** Release 1.0 (commit 3267e1e) is the last declared release. Release 1.1 (a
+clock gate at the root of the tree, leakage recovery by Vt swaps after the ECO, 384 spare
+cells, power on each load's own window, shift constraints that time every chain link) is
+built as final-14 (`runs/release-1.1.rst`). `make signoff` from an empty `build/` in a
+clean clone of 629dae4 built synthesis to the ECO; `make signoff` at 135a0cd, whose
+changes from 629dae4 touch only the recovery stage, the CI script and the power report,
+redid the recovery and everything after it on that build. It passes all 14 steps with
+**SIGNOFF PASS (28 checks)**, and the release run on its database at 135a0cd gives
+**SIGNOFF PASS (29 checks, the lock and the record included)**. Idle standard-cell power
+is 0.503 mW on its window, under half of release 1.0's 1.178 mW. Release 1.1 is not
+declared: no single commit's `make signoff` from an empty `build/` has passed (final-15
+under Open), and the clock tree misses its targets at the final stage.
 
 **RTL freeze.** The outline was frozen at commit `33506a6` (13,595 um2 of standard cells
 and 11,204 um2 of memories at 54%, core 263.25 x 175.50 um, die 266.49 x 177.66 um) and is
 now fixed in the floorplan's settings. Later RTL changes, each with its report as the
-reason: commit 5c19a21 (final-04's worst path, `runs/final-04-paths.txt`) and 73f7cfc
-(quarter load, `runs/power-02.rst`). The RTL synthesises to 113,836 cells and fills 53.86%
-of the frozen outline at the floorplan (final-11).
+reason: commit 5c19a21 (final-04's worst path, `runs/final-04-paths.txt`), 73f7cfc
+(quarter load, `runs/power-02.rst`) and d3eb184 (the root clock gate, idle power in
+`runs/release-1.1.rst`). The RTL synthesises to 113,800 cells and fills 53.77% of the
+frozen outline at the floorplan (final-14).
 
 ## Targets and results
 
-| target | limit | measured (final-11) | run | state |
+Figures are final-14's unless a column names another run. Release 1.0's figures
+(final-11) are in `runs/release-1.1.rst`, beside these.
+
+| target | limit | measured (final-14) | run | state |
 |---|---|---|---|---|
-| setup at SS, 0.63 V, 100 C | WNS >= 0 at 909 ps | +9.4 ps | sign-off `slack` | closed |
-| hold at FF | WNS >= 0 | +2.5 ps, input `s_axis_tlast` to `u_frontend.skid_last` | sign-off `slack` | closed |
-| setup and hold, scan shift | WNS >= 0 at 10 ns | setup +6,593.6 ps; hold +7.9 ps at SS, +2.5 ps at FF | sign-off `slack` | closed |
+| setup at SS, 0.63 V, 100 C | WNS >= 0 at 909 ps | +9.9 ps, lane 1 `read_valid_1` to a front-end ICG enable | sign-off `slack` | closed |
+| hold at FF | WNS >= 0 | +2.5 ps, scan link `history[30]` to `history[19]` of lane 0 (SI pin) | sign-off `slack` | closed |
+| setup and hold, scan shift | WNS >= 0 at 10 ns | setup +4,161.8 ps (`scan_en` to an ICG's SE); hold +23.8 ps at SS, +2.5 ps at FF | sign-off `slack`, every chain link timed | closed |
 | clock uncertainty, derates | 27 ps setup, 8 ps hold, 5% OCV | in `flow/sdc/spd_engine.sdc`; sign-off `sdc` passes | sign-off | closed |
-| port budgets and port skew | 360 ps west, 430 ps east; skew at most 45.5 ps | output setup and hold pass; port skew 23.3 ps at SS | sign-off `clocks` | closed |
-| clock insertion delay | <= 350 ps at SS | mean 271.7 ps, maximum 333.2 ps; at FF 174.3 / 214.9 ps | `make check-insertion` on the extracted SPEF | closed |
-| clock pin slew | <= 60 ps at TT | 45.2 ps worst; 0 of 10,894 pins over | sign-off `clocks` | closed |
-| standard-cell power, idle / full | <= 15% | 6.67% (1.58 of 23.62 mW) | `make check-power` | closed |
-| standard-cell power, quarter / full | <= 40% | 36.10% (8.53 of 23.62 mW) | `make check-power` | closed |
-| flops behind an ICG | >= 90% | 99.92% (10,885 of 10,894) | `make check-gating` | closed |
-| SLVT share of cells | <= 25% | 18.20% (22,270 of 122,360) | `make check-vt` | closed |
-| outline | 1.5:1, 54% start | die 266.49 x 177.66 um (47,344.6 um2, goal at most 47,345); 53.86% at the floorplan, 57.92% at the end | sign-off `goals`, `make check-floorplan`, `scripts/utilisation.tcl` | closed |
-| routing | M1 to M7, no violation | 0 router markers in the sign-off's own check, 0 nets above M7, 0 opens, 0 shorts | sign-off `routing` | closed |
-| DRC, LVS | no class beyond a stock block's | DRC: 0 markers beyond the stock classes (258 rules, 98 of 486 windows); LVS 7 of 7, 0 opens, 0 shorts | sign-off `drc`, `lvs` | closed |
-| static IR drop | <= 2% per rail | 0.52% on VDD (3.66 mV), 0.58% on VSS (4.05 mV); an estimate, from the assumed memory power | sign-off `ir` | closed |
-| slew, capacitance, port buffers | Liberty and SDC limits | 0 pins over; worst slew 311.4 ps at FF (320 ps), worst load 19.3 fF (23.04 fF); every port buffered | sign-off `electrical` | closed |
+| port budgets and port skew | 360 ps west, 430 ps east; skew at most 45.5 ps | output setup and hold pass; port skew 36.3 ps at SS | sign-off `clocks` | closed |
+| clock insertion delay, hand-off database | <= 350 ps at SS | mean 300.3 ps, latest 334.9 ps; at FF 191.7 / 217.4 ps | `make check-insertion` on the recovery's SPEF | closed |
+| mean clock arrival at the final stage | within 5 ps of 271.7 ps at SS and 174.3 ps at FF | 302.5 ps at SS, 194.6 ps at FF | `scripts/insertion_delay.tcl` on the final stage's SPEF | open |
+| latest clock arrival at the final stage | <= 350 ps at SS | 364.7 ps (front end `payload`) | same | open |
+| skew over the registers at the final stage | about 60 ps at SS | 93.8 ps (66.2 ps after the ECO) | same | open |
+| clock pin slew | <= 60 ps at TT | 37.5 ps worst; 0 of 10,894 pins over | sign-off `clocks` | closed |
+| idle standard-cell power, idle window | at most half of release 1.0's (0.589 mW) | 0.503 mW | `make check-power` | closed |
+| standard-cell power, idle / full | <= 15% | 1.50% (0.503 of 33.600 mW) | `make check-power` | closed |
+| standard-cell power, quarter / full | <= 40% | 34.50% (11.593 of 33.600 mW) | `make check-power` | closed |
+| flops behind an ICG | >= 90% | 99.35% (10,887 of 10,958, spares included) | `make check-gating` | closed |
+| SLVT share of cells | <= 25% | 10.92% (13,198 of 120,813) | `make check-vt` | closed |
+| outline | 1.5:1, 54% start | die 266.49 x 177.66 um (47,344.6 um2, goal at most 47,345); 53.77% at the floorplan, 57.66% at the end | sign-off `goals`, `make check-floorplan`, `scripts/utilisation.tcl` | closed |
+| routing | M1 to M7, no violation | 0 router markers in the sign-off's own check, 0 opens of 121,500 nets | sign-off `routing` | closed |
+| DRC, LVS | no class beyond a stock block's | DRC: 0 markers beyond the stock classes (258 rules, 98 of 486 windows; with four more seeds 263 windows, 0 markers, `runs/release-1.1.rst`); LVS 7 of 7, 0 opens, 0 shorts | sign-off `drc`, `lvs` | closed |
+| static IR drop | <= 2% per rail | 0.72% on VDD (5.05 mV), 0.68% on VSS (4.73 mV); an estimate, from the assumed memory power | sign-off `ir` | closed |
+| slew, capacitance, port buffers | Liberty and SDC limits | 0 pins over; worst slew 299.1 ps at FF (320 ps), worst load 14.2 fF (23.04 fF); every port buffered | sign-off `electrical` | closed |
 | equivalence, RTL against layout | every point proved | equiv 6 of 6; rtl 7 of 7 | sign-off | closed |
-| event latency | <= 21 cycles | 12 cycles | sign-off bench, all runs | closed |
-| ordinary frame | <= 256 cycles | 256 | sign-off bench | closed |
+| event latency | <= 21 cycles | 12 cycles, also on the first frame after a long idle | sign-off bench, all runs | closed |
+| ordinary frame | <= 256 cycles | 256, also after a long idle | sign-off bench | closed |
 | covariance frame | <= 512 cycles | 512 | sign-off bench | closed |
-| cells | about 115,000 (planned size, corrected); ceiling 230,000 | 122,360 placed; 113,836 after synthesis | sign-off `size`, synthesis | closed |
+| cells | about 115,000 (planned size, corrected); ceiling 230,000 | 120,813 placed (384 spares included); 113,800 after synthesis | sign-off `size`, synthesis | closed |
 | full scan | eight chains, 100 MHz shift | 8 chains of 1,361 or 1,362 flops (10,894), 0 mismatched bits of 8 x 256 at 100 MHz | `make check-scan` | closed |
-| `make signoff` from a clean checkout | SIGNOFF PASS and every script | final-11 at 3267e1e from an empty `build/`: PASS, 14 of 14 steps, SIGNOFF PASS, in 8,226 s at 8 threads | `make signoff` | closed |
-| release run | SIGNOFF PASS, nothing open | SIGNOFF PASS, 29 checks, the lock and the record included | `signoff run --release` at 3267e1e | closed |
+| `make signoff` | SIGNOFF PASS and every script | final-14: PASS, 14 of 14 steps, SIGNOFF PASS (28 checks); not from one commit's empty `build/` | `make signoff` | open |
+| release run | SIGNOFF PASS, nothing open | SIGNOFF PASS (29 checks) on final-14's database at 135a0cd | `signoff run signoff/spd_engine.toml --release -j 6 -D stage=recover --out build/signoff_release` | closed for final-14; 1.1 not declared |
 
 Timing on paths to or from a memory pin, memory power and IR drop rest on the kit's
 typical-only memory views (derated by 10% in the SDC), so they are estimates. The power
 figures are standard-cell power (`power_mw - macro_power_mw`) at TT with bench activity on
-the routed netlist.
+the routed netlist, each load on its own window (from the bench's `load_start_ns` to
+`load_end_ns`).
+
+## Power
+
+| load, own window | standard cells | memories, Liberty | memories, assumed full access | run |
+|---|---|---|---|---|
+| full | 33.600 mW | 17.105 mW | 14.800 mW | final-14, sign-off |
+| quarter | 11.593 mW | 5.172 mW | 14.800 mW | final-14, hand-off |
+| idle | 0.503 mW | 1.031 mW (leakage) | 14.800 mW | final-14, hand-off |
+
+The sign-off adds the specification's assumed full-access power of the eight memories
+(14.8 mW) at every load to what their Liberty gives, so `macro_power_mw` at idle (15.831
+mW) is 14.800 assumed and 1.031 mW of Liberty leakage.
+
+Release 1.0 on the same windows (power-10): full 34.674 mW, quarter 11.801 mW (34.03%),
+idle 1.178 mW (3.40%); over whole runs, as its README gave them: 23.620, 8.526 (36.10%)
+and 1.576 mW (6.67%).
+
+Average standard-cell power over one 33 us sample period (36,300 cycles), one frame at
+full-load power and the rest at idle power, from the figures above (`make check-power`):
+
+| period | release 1.0 (power-10) | release 1.1 (final-14) |
+|---|---|---|
+| one ordinary frame (256 cycles) | 1.414 mW | 0.736 mW |
+| one covariance frame (512 cycles) | 1.651 mW | 0.970 mW |
 
 ## Verification
 
-Function figures are from the RTL at HEAD (unchanged since 73f7cfc but for comments) unless a row names a run.
+Function figures are from the RTL at HEAD (unchanged since d3eb184 but for comments) unless a row names a run.
 
 | item | result | command |
 |---|---|---|
 | model unit tests | 35 passed | `python3 -m pytest -q model` |
-| committed cases equal the generator's | 22 files match | `python3 model/gen_cases.py --check` |
-| bench on RTL, 11 runs | all pass; frame 256 cycles, covariance frame 512, event latency 12 | `signoff run signoff/spd_engine.toml --only design,bench --out build/signoff_bench` |
-| coverage | 100% of lines (920), 100% of branches (249) | `--only coverage` |
-| mutants | 28 of 30 caught, 20 of 20 in control logic; survivors 0 and 14 | sign-off `mutants` of final-11 |
-| lane monitors, 11 runs | all pass; each assertion seen to fail on its mutant (0, 14) | `scripts/run_bench.sh` |
+| committed cases equal the generator's | 32 files match | `python3 model/gen_cases.py --check` |
+| bench on RTL, 12 runs (the gate's first frame after idle among them) | all pass; frame 256 cycles, covariance frame 512, event latency 12 | `signoff run signoff/spd_engine.toml --only design,bench --out build/signoff_bench` |
+| coverage | 100% of lines (920), 100% of branches | sign-off `coverage` of final-14 |
+| mutants | 27 of 30 caught, 20 of 20 in control logic; survivors 0, 6 and 14 | sign-off `mutants` of final-14 |
+| lane and clock gate monitors, 16 runs | all pass; each assertion seen to fail on its mutant (0, 14; 6 for the gate) | `scripts/run_bench.sh` |
+| root gate enable covers every register update | proved for `LANES` = 2 and 4 (abc pdr); a 262-cycle counterexample with the lanes' term removed | `make prove` |
 | four-state reset simulation (Icarus) | no unknown control output in 2,892 cycles | `make check-four-state` |
-| bench at `LANES` = 4, with the lane monitors | 11 of 11 runs pass | `make check-lanes4` |
-| gate simulation, synthesised and ECO netlists of final-11 | 22 of 22 runs pass (11 on each netlist) | sign-off `gatesim` of final-11 |
-| scan flush through eight chains, final-11's netlist | 8 chains of 1,361 or 1,362 flops (10,894), 0 mismatched bits of 8 x 256 at 100 MHz | `make check-scan CHECK_SCAN=build/flow/eco/spd_engine.odb` |
-| hand-off views of final-11 | Liberty at SS, TT and FF within 0.05 ps of the block on all 336 arcs (tolerance 1 ps); LEF, SDC and netlist match | `make handoff` in `make signoff` |
-| the flow repeats | synthesis: three runs, one netlist, the same in a clone at another path; every stage to the final database byte-equal in two clones of 31a4da7; final-11 (3267e1e) byte-equal to final-10b at every stage, the ECO included | `runs/synth-02.rst`, `runs/release-1.0.rst` |
+| bench at `LANES` = 4, with the monitors | 16 of 16 runs pass | `make check-lanes4` |
+| gate simulation, synthesised and hand-off netlists of final-14 | 24 of 24 runs pass (12 on each netlist, four starts each) | sign-off `gatesim` of final-14 |
+| scan flush through eight chains, final-14's netlist | 8 chains, 10,894 flops, 0 mismatched bits of 8 x 256 at 100 MHz | `make check-scan CHECK_SCAN=build/flow/recover/spd_engine.odb` |
+| one capture cycle through the root and leaf gates, final-14's netlist | reset capture: 1,286 flops behind the core gate and 9 always-on flops at their reset values; hold capture with the gate closed: 10,817 flops keep their shifted-in values; 0 mismatched | `make check-capture CHECK_CAPTURE=build/flow/recover/spd_engine.odb` |
+| hand-off views of final-14 | Liberty, LEF, SDC and netlist checks pass (`check_views`) | `make handoff` in `make signoff` |
+| the flow repeats | final-15, a second build from an empty `build/`, is byte-equal to final-14 at every stage from synthesis to the ECO; release 1.0's repeats in `runs/synth-02.rst` and `runs/release-1.0.rst` | `runs/release-1.1.rst` |
 
-Mutants 0 and 14 survive in the sign-off, and no port signal differs in any cycle of any
-run for either. Mutant 0 sets the reset value of lane 1's copy of `WSHIFT` to 8: the copy
-reloads from the front end's register in the cycle after reset, and the clear sequence
-keeps the input closed for 256 cycles after that. Mutant 14 (lane 0 token enable stuck at
-1) writes history rows of disabled channels that are never read. The lane monitors
-(`tb/spd_engine_monitors.sv`) catch both: they assert that every lane copy of the
-configuration equals the front end's from the first cycle after reset, and that no
-history row of a disabled channel is written. The sign-off's mutant runs simulate a
-flattened netlist without the lanes' names, and its bench may not bind into the design,
-so the monitors run only in the project's own Verilator benches (`run_bench.sh`,
-`lanes4.sh`, and so in CI). Mutant 15 of the frozen RTL (a covariance read's pending flag
-never set) is now caught at the ports.
+Mutants 0, 6 and 14 survive in the sign-off, and no port signal differs in any cycle of
+any of its runs for any of them. Mutant 0 sets the reset value of lane 1's copy of
+`WSHIFT` to 8: the copy reloads from the front end's register in the cycle after reset,
+and the clear sequence keeps the input closed for 256 cycles after that. Mutant 14 (lane 0
+token enable stuck at 1) writes history rows of disabled channels that are never read.
+Mutant 6 drops the lanes' activity from the root gate's enable; the front end's busy flags
+keep the gate open in every frame of the benches. The lane monitors
+(`tb/spd_engine_monitors.sv`) catch 0 and 14, and the clock gate monitor
+(`tb/spd_engine_gate_monitor.sv`, every register behind the gate that would change has
+the gate open) and `make prove` catch 6. The sign-off's mutant runs simulate a flattened
+netlist without the modules' names, and its bench may not bind into the design, so the
+monitors run only in the project's own Verilator benches (`run_bench.sh`, `lanes4.sh`,
+and so in CI).
 
 ## Layout of the repository
 
@@ -122,42 +159,56 @@ Python 3 with NumPy, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_H
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command that CI runs: model tests, case check, sign-off lock, design, bench and mutants, the bench with the lane monitors, four-state and `LANES` = 4 checks, and beside them the flow to global placement with its constraint checks; then early sign-off, floorplan, gating and SLVT checks; prints `N passed, N failed` and its wall time |
-| `make signoff` | from an empty `build/`: the flow to the ECO's GDS, the whole sign-off with `--record`, `make handoff`, insertion delay, ICG and SLVT shares, outline and utilisation, scan flush, four-state reset, the `LANES` = 4 bench and the power ratios; one verdict line, and only SIGNOFF PASS passes |
+| `make ci` | the test command that CI runs: model tests, case check, sign-off lock, design, bench and mutants, the bench with the lane and gate monitors, four-state and `LANES` = 4 checks, the root gate proof, and beside them the flow to global placement with its constraint checks; then early sign-off, floorplan, gating and SLVT checks; prints `N passed, N failed` and its wall time |
+| `make signoff` | from an empty `build/`: the flow to the recovery stage's GDS, the whole sign-off with `--record`, `make handoff`, insertion delay, ICG and SLVT shares, outline and utilisation, scan flush, four-state reset, the `LANES` = 4 bench and the power ratios; one verdict line, and only SIGNOFF PASS passes |
 | `make place` | synthesis, floorplan, taps, power grid, scan, placement into `build/flow` |
 | `make finish` | the flow to the final database, DEF, netlist, SPEF and GDS in `build/flow/final` |
 | `make eco` | the ECO stage on the final database into `build/flow/eco`: a driver of its own for a cluster whose registers arrive after 340 ps, the tree buffers that feed the gates as BUFx16f, a stronger buffer on a data net over the slew limit, setup by Vt swaps, hold buffers, an incremental route of the nets it touched, fill, GDS |
-| `make handoff` | every hand-off view of `build/flow/eco` (or `HANDOFF_FROM`) into `build/handoff`, with power at three loads and a manifest; `make views` builds the views without power |
-| `signoff run signoff/spd_engine.toml -j 8 -D stage=eco --record --out build/signoff_run/whole` | the whole sign-off of `build/flow/eco` (`-D stage=NAME` for `build/flow/NAME`) |
-| `signoff run signoff/spd_engine.toml --only power -D stage=eco -D workload=test=quarter --out build/power_quarter` | power at quarter load (`test=idle` for idle), each run with its own folder |
-| `make check-power POWER_FULL=... POWER_QUARTER=... POWER_IDLE=...` | standard-cell power ratios from three power runs' `report.json` |
-| `make check-insertion CHECK_CTS=build/flow/eco/spd_engine.odb` with `CHECK_SPEF` in the environment | insertion delay per sink at SS and FF |
-| `make check-scan CHECK_SCAN=build/flow/eco/spd_engine.odb` | scan flush through the eight chains of a database's netlist |
-| `scripts/run_bench.sh [NAME]` | the bench with the lane monitors in Verilator |
+| `make recover` | leakage recovery on the ECO's database into `build/flow/recover`: Vt swaps toward RVT by slack on the ECO's own extraction (no wire changes), setup kept at 25 ps through each swapped cell, swaps near a path that fell taken back; the hand-off database |
+| `make handoff` | every hand-off view of `build/flow/recover` (or `HANDOFF_FROM`) into `build/handoff`, with power at three loads and a manifest; `make views` builds the views without power |
+| `signoff run signoff/spd_engine.toml -j 8 -D stage=recover --record --out build/signoff_run/whole` | the whole sign-off of `build/flow/recover` (`-D stage=NAME` for `build/flow/NAME`) |
+| `signoff run signoff/spd_engine.toml --only power -D stage=recover -D workload=test=quarter --out build/power_quarter` | power at quarter load (`test=idle` for idle), each run with its own folder |
+| `make check-power POWER_FULL=... POWER_QUARTER=... POWER_IDLE=...` | standard-cell power ratios and the idle target from three power runs' `report.json`, and the average over a 33 us sample period |
+| `make check-insertion CHECK_CTS=build/flow/recover/spd_engine.odb` with `CHECK_SPEF` in the environment | insertion delay per sink at SS and FF |
+| `make check-scan CHECK_SCAN=build/flow/recover/spd_engine.odb` | scan flush through the eight chains of a database's netlist |
+| `make check-capture CHECK_CAPTURE=...` | shift, one capture cycle and shift through a database's netlist, with the gates in test mode |
+| `make prove` | the root gate's enable against every register update behind it (SymbiYosys) |
+| `scripts/run_bench.sh [NAME]` | the bench with the lane and gate monitors in Verilator |
+| `python3 scripts/power_groups.py INSTANCES.tsv` | a power run's standard-cell power by group (clock tree, ICGs, chains, registers, leakage by Vt) |
 
 `build/` is best made a link to a folder under `/var/cache`; the flow redoes a stage when
 the content of its inputs changes.
 
-CI (`.ci/run` on a clean clone with an empty HOME) passed in 1,126 s of wall time at
-commit b5799dc with nothing else running, the flow to global placement running beside the
-function steps (11 passed, 0 failed).
+CI (`.ci/run` on a clean clone with an empty HOME) passed in 1,407 s of wall time at
+commit 892d9bc, the flow to global placement running beside the function steps (12
+passed, 0 failed), with other flow and DRC runs on the machine.
 
 ## Open
 
-Release 1.1 items still open (final-13 and final-12, `runs/release-1.1.rst`):
+Release 1.1 items still open (final-14, `runs/release-1.1.rst`):
 
-- Idle standard-cell power 0.639 mW, against half of release 1.0's (0.589 mW). The
-  always-on branch's balance chains take 0.159 mW and leakage about 0.41 mW. A leakage
-  recovery in the ECO reached 0.499 mW (final-12) but broke setup at SS (-11.8 ps), and
-  was withdrawn.
-- Mean clock arrival at SS is 300.3 ps after the ECO (302.5 ps at the final stage),
-  against release 1.0's 271.7 ps within 5 ps: the root gate adds a stage, and six
-  placements of it were tried. Skew at the final stage is 93.8 ps (one late cluster).
-- Hold at FF is still +2.5 ps on `s_axis_tlast`.
-- DRC with four further seeds, the release run, and a build from one commit were not run.
-- Mutants 0, 6 and 14 survive in the sign-off's draw at HEAD (27 of 30): the lane
-  monitors catch 0 and 14, and the clock gate monitor and `make prove` catch 6.
-- CI (`.ci/run` on a clean clone of 8886b62): 12 passed, 0 failed, 1,547 s.
+- The clock tree at the final stage, before the ECO: mean arrival 302.5 ps at SS and
+  194.6 ps at FF, against release 1.0's 271.7 and 174.3 ps within 5 ps; latest 364.7 ps
+  against 350 ps; skew 93.8 ps against about 60 ps. The root gate adds a stage, and six
+  placements of it were tried (best 320.4 ps at the tree stage, against 305.5 ps in
+  release 1.0); the latest is one cluster of the front end's `payload` registers 52 um
+  from its gate buffer. After the ECO the latest is 334.9 ps and the skew 66.2 ps.
+- `make signoff` from one commit's empty `build/`: final-14 built synthesis to the ECO
+  from 629dae4 and the rest at 135a0cd. final-15 (from an empty `build/` at 84d1379,
+  moved to 135a0cd during detailed routing) lost its ECO to the kernel's out-of-memory
+  killer while the release run ran beside it; its stages were rebuilt for the hashes
+  only, and it has no sign-off.
+- Hold at FF is +2.5 ps on a scan link inside lane 0 (`history[30]` to `history[19]`,
+  40 ps of clock skew between their clusters), below the ECO's 10 ps margin for
+  registers; input `s_axis_tlast` now reads +72.8 ps in the recovery's own timing.
+- The always-on branch's balance chains take 0.159 mW of the 0.503 mW at idle; one chain
+  shared by the seven ungated flops was not tried.
+- Mutants 0, 6 and 14 survive in the sign-off's draw (27 of 30): the lane monitors catch
+  0 and 14, and the clock gate monitor and `make prove` catch 6.
+- The RVT Liberty at SS times XOR2, XNOR2 and HAxp5 with separate unate arcs where FF has
+  one: with both corners loaded, OpenSTA drops the FF arcs of those RVT cells (STA-1111).
+  The recovery's own hold reading at FF rests on that; the sign-off reads one corner at a
+  time.
 
 Release 1.0's weaknesses stand as listed in its README at 3267e1e.
 
@@ -172,3 +223,8 @@ compared with this README line by line and match. Every stage database of final-
 the ECO included, is byte-equal to final-10b's, which the earlier release run at 8cb71d0
 passed too. `make handoff` at 3267e1e builds every view (`doc/integration.rst`), and the
 views check passes on them.
+
+Release 1.0 is rebuilt from its commit: `git checkout 3267e1e`, link `build/` to an empty
+folder, and `make signoff NUM_THREADS=8`; its hand-off database is then
+`build/flow/eco`. Its power figures on each load's own window are in the table under
+Power (power-10).
