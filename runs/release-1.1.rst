@@ -279,13 +279,15 @@ grt          27afc61b4458a489f5356267bf963994a46ede396c8653f57561109aa365408a  s
 drt          5de7b38c4454281fceb3a9123d7a5f8673fdef20ce3e4de1c4ef70967d0f5dd9  same
 final        9dfacf2478937cd13d2d98f0d26688d85de4e5cb782ad9b5dd4a5ce3cf5f5f8c  same
 eco          62e2454f1742c99bf285663e0fa823677dd2bc6879ab5873157488926e5ab63b  same
-recover      bf6fcc27d3408a9f94f4775df1f3f8281921dd12ad8746f5be761a8a682adbcc  (being built)
+recover      bf6fcc27d3408a9f94f4775df1f3f8281921dd12ad8746f5be761a8a682adbcc  same
 ===========  ================================================================  ================
 
 The synthesis stage's hash is of its netlist, the others of their databases. Hand-off
 ``MANIFEST`` of final-14: 0a29c7ecbed7724ac30f33fd3dfb3ccbe51dce23f08e496757badf41f0d6cad2;
 its GDS (``build/flow/recover/spd_engine.gds``):
-1b737a074176deee5eb924d44ff93cad94205ac9589917f26df50b554295fce8.
+1b737a074176deee5eb924d44ff93cad94205ac9589917f26df50b554295fce8. final-15's GDS, streamed
+from the same database, has another hash (b0985fe2...); the GDS files were not compared
+further.
 
 Release 1.0 (final-11): ECO database 1904c972...5df34, hand-off MANIFEST 191a4353...f318.
 

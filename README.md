@@ -118,7 +118,7 @@ Function figures are from the RTL at HEAD (unchanged since d3eb184 but for comme
 | scan flush through eight chains, final-14's netlist | 8 chains, 10,894 flops, 0 mismatched bits of 8 x 256 at 100 MHz | `make check-scan CHECK_SCAN=build/flow/recover/spd_engine.odb` |
 | one capture cycle through the root and leaf gates, final-14's netlist | reset capture: 1,286 flops behind the core gate and 9 always-on flops at their reset values; hold capture with the gate closed: 10,817 flops keep their shifted-in values; 0 mismatched | `make check-capture CHECK_CAPTURE=build/flow/recover/spd_engine.odb` |
 | hand-off views of final-14 | Liberty, LEF, SDC and netlist checks pass (`check_views`) | `make handoff` in `make signoff` |
-| the flow repeats | final-15, a second build from an empty `build/`, is byte-equal to final-14 at every stage from synthesis to the ECO; release 1.0's repeats in `runs/synth-02.rst` and `runs/release-1.0.rst` | `runs/release-1.1.rst` |
+| the flow repeats | final-15, a second build from an empty `build/`, is byte-equal to final-14 at every stage database from synthesis to the recovery (its GDS differs and was not compared further); release 1.0's repeats in `runs/synth-02.rst` and `runs/release-1.0.rst` | `runs/release-1.1.rst` |
 
 Mutants 0, 6 and 14 survive in the sign-off, and no port signal differs in any cycle of
 any of its runs for any of them. Mutant 0 sets the reset value of lane 1's copy of
