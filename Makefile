@@ -1,11 +1,13 @@
 # spd_engine flow
 
 NUM_THREADS ?= 8
+RELEASE ?= 0
 LANES ?= 2
+ALWAYS_ON_TRUNK ?= 0
 MAP_VT ?= LVT SLVT
 DESIGN ?= design.json
 # Other LANES values build in a folder of their own (build/flow_lanes4)
-FLOW ?= build/flow$(if $(filter-out 2,$(LANES)),_lanes$(LANES))
+FLOW ?= build/flow$(if $(filter-out 2,$(LANES)),_lanes$(LANES))$(if $(filter 1,$(ALWAYS_ON_TRUNK)),_trunk)
 PYTHON ?= python3
 FLOW_HOME ?= /opt/orfs/flow
 
@@ -129,7 +131,7 @@ ci:
 # Full sign-off (hours)
 .PHONY: signoff
 signoff:
-	env NUM_THREADS=$(NUM_THREADS) FLOW=$(FLOW) scripts/signoff_all.sh
+	env NUM_THREADS=$(NUM_THREADS) FLOW=$(FLOW) RELEASE=$(RELEASE) scripts/signoff_all.sh
 
 clean-flow:
 	rm -rf $(FLOW)

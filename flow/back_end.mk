@@ -31,11 +31,15 @@ recover: $(RECOVER_GDS)
 # $(call back_stage,folder,script,input,further inputs,corners)
 define back_stage
 $(FLOW)/$(1)/inputs.sha: $(3) FORCE
-	$$(call stamp,$(3) $(SCRIPTS)/$(2).tcl $(4) $(COMMON),CORNERS=$(5))
+	$$(call stamp,$(3) $(SCRIPTS)/$(2).tcl $(4) $(COMMON),CORNERS=$(5)$(STAGE_SETTINGS_$(1)))
 
 $(FLOW)/$(1)/$(TOP).odb: $(FLOW)/$(1)/inputs.sha
 	$$(call run,$(1),env SPD_IN=$(3) SPD_OUT=$(FLOW)/$(1) SPD_CORNERS="$(5)" $(OPENROAD) $(SCRIPTS)/$(2).tcl)
 endef
+
+# Trial of one shared chain for the always-on registers, in a folder of its own
+export SPD_ALWAYS_ON_TRUNK := $(ALWAYS_ON_TRUNK)
+STAGE_SETTINGS_cts := $(if $(filter 1,$(ALWAYS_ON_TRUNK)), ALWAYS_ON_TRUNK=1)
 
 $(eval $(call back_stage,cts,cts,$(PLACED),$(SDC) $(TRUNK) $(SCRIPTS)/restitch.tcl,SS))
 $(eval $(call back_stage,cts_repair,cts_repair,$(CTS),$(SDC) $(TRUNK),$(BACK_CORNERS)))

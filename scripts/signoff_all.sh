@@ -46,8 +46,14 @@ if [ ! -f "$database" ]; then
   exit 1
 fi
 
-# Background sign-off beside hand-off
-signed_off "$out/whole.txt" signoff run signoff/spd_engine.toml -j "$threads" -D stage=recover --record \
+# Background sign-off beside hand-off: a release build checks the recorded figures
+# (--release), a working build renews them (--record)
+if [ "${RELEASE:-0}" = 1 ]; then
+  verdict=--release
+else
+  verdict=--record
+fi
+signed_off "$out/whole.txt" signoff run signoff/spd_engine.toml -j "$threads" -D stage=recover $verdict \
   --out "$out/whole" >/dev/null &
 whole=$!
 step handoff make handoff NUM_THREADS=4 FLOW="$flow" HANDOFF_FROM="$flow/recover" HANDOFF_DIR=build/handoff
@@ -72,7 +78,7 @@ step whole_signoff wait $whole
 step power_ratios make check-power POWER_FULL="$out/whole/report.json" \
   POWER_QUARTER=build/handoff_work/power_quarter/report.json POWER_IDLE=build/handoff_work/power_idle/report.json
 
-echo "sign-off: $(tail -n 1 "$out/whole.txt" 2>/dev/null)"
+echo "sign-off ($verdict): $(tail -n 1 "$out/whole.txt" 2>/dev/null)"
 echo "failed steps:${failures:- none}"
 if [ "$failed" -eq 0 ]; then
   echo "make signoff: PASS ($passed steps, commit $(git rev-parse --short HEAD))"

@@ -412,14 +412,19 @@ proc under_core {iterm} {
 set gated_total 0.0
 set gated_count 0
 set ungated {}
+set always_on {}
 set always_on_gates {}
+# Trial: one shared chain for the always-on registers (ALWAYS_ON_TRUNK = 1)
+set always_on_trunk [expr {[info exists ::env(SPD_ALWAYS_ON_TRUNK)] && $::env(SPD_ALWAYS_ON_TRUNK) eq "1"}]
 foreach inst [$block getInsts] {
   if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
     continue
   }
   set iterm [$inst findITerm CLK]
   set gate [gate_above $iterm]
-  if {$gate eq "" || $gate eq $core_gate} {
+  if {$gate eq "" && $always_on_trunk} {
+    lappend always_on $iterm
+  } elseif {$gate eq "" || $gate eq $core_gate} {
     lappend ungated $iterm
   } elseif {[under_core $iterm]} {
     set gated_total [expr {$gated_total + [rise_latency $iterm]}]
@@ -451,6 +456,12 @@ puts [format "gated registers: %d, mean latency %.1f ps; leaf gates: %d, mean %.
 set register_chain_buffer BUFx2_ASAP7_75t_L
 set memory_chain_buffer $tree_buffer
 set step_ps {BUFx2_ASAP7_75t_L 19.5 BUFx12_ASAP7_75t_L 27.0}
+set always_on_gate_buffer $memory_chain_buffer
+if {$always_on_trunk} {
+  # BUFx2 step read off final-16's balanced chains after legalising
+  set step_ps {BUFx2_ASAP7_75t_L 22.4 BUFx12_ASAP7_75t_L 27.0}
+  set always_on_gate_buffer $register_chain_buffer
+}
 set chain_index 0
 proc add_chain {iterm cell location} {
   global target chain_index step_ps
@@ -470,6 +481,44 @@ foreach iterm $ungated {
   puts [format "ungated %s: %.1f ps, %d buffers" [[$iterm getInst] getName] $latency $count]
 }
 
+# Trial: one chain beside the always-on registers takes them most of the way to the
+# mean, and each then gets the rest on its own. With a chain each, 65 buffers toggle at
+# idle (0.084 mW at SS with the tree's activity).
+set trunk_count 0
+if {$always_on_trunk && [llength $always_on] > 1} {
+  set trunk_buffer_cell BUFx2_ASAP7_75t_L
+  set trunk_driver_cell BUFx4_ASAP7_75t_L
+  set trunk_margin_ps 25.0
+  set sum_x 0.0
+  set sum_y 0.0
+  set sum_latency 0.0
+  set trunk_pins {}
+  foreach iterm $always_on {
+    lassign [centre_um [$iterm getInst]] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    set sum_latency [expr {$sum_latency + [rise_latency $iterm]}]
+    lappend trunk_pins [sta_pin $iterm]
+  }
+  set trunk_location [list [expr {$sum_x / [llength $always_on]}] [expr {$sum_y / [llength $always_on]}]]
+  set mean_latency [expr {$sum_latency / [llength $always_on]}]
+  set trunk_count [expr {int(($target - $mean_latency - $trunk_margin_ps) / [dict get $step_ps $trunk_buffer_cell])}]
+  for {set i 0} {$i < $trunk_count} {incr i} {
+    set cell [expr {$i == $trunk_count - 1 ? $trunk_driver_cell : $trunk_buffer_cell}]
+    insert_buffer -buffer_cell $cell -net [get_nets [[[lindex $always_on 0] getNet] getName]] \
+      -load_pins $trunk_pins -location $trunk_location -buffer_name clock_balance_$chain_index -net_name clock_balance_net
+    incr chain_index
+  }
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  puts [format "always-on trunk: %d buffers for %d registers" $trunk_count [llength $always_on]]
+}
+foreach iterm $always_on {
+  set latency [rise_latency $iterm]
+  set count [add_chain $iterm $register_chain_buffer [centre_um [$iterm getInst]]]
+  puts [format "always-on %s: %.1f ps, %d buffers" [[$iterm getInst] getName] $latency $count]
+}
+
 # Always-on gates take a chain up to the leaf gates' mean, so that their registers see
 # the same tree below as every other gate's
 set saved_target $target
@@ -477,7 +526,7 @@ set target $gate_target
 foreach inst $always_on_gates {
   set iterm [$inst findITerm CLK]
   set latency [rise_latency $iterm]
-  set count [add_chain $iterm $memory_chain_buffer [centre_um $inst]]
+  set count [add_chain $iterm $always_on_gate_buffer [centre_um $inst]]
   puts [format "always-on gate %s: %.1f ps, %d buffers" [$inst getName] $latency $count]
 }
 set target $saved_target
@@ -504,7 +553,7 @@ source $::env(SPD_SCRIPTS)/restitch.tcl
 
 estimate_parasitics -placement
 sta::worst_slack_cmd max
-foreach iterm [concat $ungated $memory_pins] {
+foreach iterm [concat $ungated $always_on $memory_pins] {
   puts [format "balanced %s/%s: %.1f ps" [[$iterm getInst] getName] [[$iterm getMTerm] getName] [rise_latency $iterm]]
 }
 report_cts
