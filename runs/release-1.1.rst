@@ -28,6 +28,12 @@ chain link in the sign-off's shift mode. The runs of this record:
   ECO and the recovery again on the same build, for the hashes below; its sign-off was
   not run.
 - the release run on final-14's database, and ``--only drc`` with four further seeds.
+- final-16: ``make signoff NUM_THREADS=8`` from an empty ``build/`` in a clean clone of
+  dc5ce7d with an empty HOME, on a new machine (15 cores at 2.0 GHz). Every stage
+  database from synthesis to the recovery is byte-equal to final-14's (table below). The
+  flow took 15,046 s, against about 3.3 h on the earlier machine; its hand-off and
+  sign-off steps were still running when this record was written.
+- tree-16a, tree-16b and trunk-16: trials on final-16's placed database (below).
 
 Power windows
 =============
@@ -77,8 +83,37 @@ the always-on branch: the BUFx24 at the clock pin, the BUFx4 that drives the alw
 sinks, and the chains that balance them to the mean (75 BUFx2 before the seven ungated
 flops, 22 BUFx12 before the three input-buffer gates). Among the registers only the
 ungated ones switch, ``phase`` most (6 uW): it counts the sample period and wakes the
-engine, so it must run. One chain shared by the seven ungated flops would save most of
-the chains' power; it was not tried (finding 6 stays open on that).
+engine, so it must run. One chain shared by the seven ungated flops was tried at the tree
+stage and global route (trunk-16, below); finding 6 stays open until it is routed and
+measured on the idle window.
+
+Shared chain for the always-on registers (trunk-16)
+===================================================
+
+``make grt ALWAYS_ON_TRUNK=1`` (build/flow_trunk, final-16's placed database, 4 threads):
+one chain of BUFx2 with a BUFx4 at its end, at the centre of the seven always-on
+registers, takes them to 25 ps short of the mean, and each then gets one or two BUFx2 of
+its own; the three always-on gates take BUFx2 chains in place of BUFx12. Power of the
+chain instances by ``report_power`` at SS with the tree's own activity, on each tree
+stage's database:
+
+=========================================  ================  ================
+tree stage                                 final-16          trunk-16
+=========================================  ================  ================
+chain buffers                              97                51
+their power, all chains                    238.1 uW          157.1 uW
+of which behind gates (memories, two       103.7 uW          same 25 buffers,
+registers under the root gate alone)                         not summed apart
+always-on registers' arrival               344.5 to 363.7    331.6 to 349.6
+                                           ps                ps
+setup at SS after global route repair      +10.1 ps          +9.8 ps
+worst hold after global route repair       +15.0 ps          +15.0 ps
+=========================================  ================  ================
+
+The always-on chains fall from about 134 to 53 uW at SS, taking the gated chains as equal. On final-14's idle figure
+(0.159 mW of chains at TT) that would be about 0.06 mW, and idle near 0.40 mW, but the
+trial was not routed, extracted or measured on the idle window, so no idle figure is
+claimed. It is left out of the default flow so that the release build repeats final-14.
 
 Leakage recovery
 ================
@@ -207,6 +242,31 @@ at the final stage is missed by that cluster.
 
 Hold buffers: 1,892 in release 1.0 and 1,994 now (instances named ``hold*``).
 
+Two more attempts at the late clusters were made at the tree stage on final-16's placed
+database, with the tree stage's own estimate, so their figures compare with final-16's
+tree stage and not with the extraction. Their trial scripts were not kept in the
+repository, so these two rows cannot be rebuilt from it. The clusters that run
+late are those whose gate buffer stands at the centre of a gate's registers and drives
+cluster buffers 50 to 90 um away: lane 0's stages 1 and 2, lane 1's stage 1 and the
+front end's ``payload``.
+
+===================================================  ==========  ==========  =========
+tree stage, SS, placement estimate                   mean        latest      skew
+===================================================  ==========  ==========  =========
+final-16 (as final-14)                               324.2 ps    365.6 ps    112.2 ps
+tree-16a: a copy of each leaf gate whose registers   328.5 ps    368.8 ps    109.7 ps
+spread over 60 um, one per group (9 gates, 24
+copies), before the tree is built
+tree-16b: each group of far cluster buffers gets     329.4 ps    405.9 ps    156.7 ps
+its own gate buffer at the group's centre
+===================================================  ==========  ==========  =========
+
+In tree-16a the copies' own registers still spread past the gate buffer's reach, so the
+far buffers stay, and 24 more sinks on the H-tree moved the mean by 4 ps. In tree-16b the
+gate drives the long wires in place of a BUFx24, and its edge slows every cluster behind
+it. Neither was kept; with the six placements above, eight attempts have missed the
+final-stage targets, which stay open.
+
 DRC on further windows
 ======================
 
@@ -261,33 +321,34 @@ no.   finding                                     run or test                   
 Stage databases
 ===============
 
-sha256 of each stage's database in final-14's build, and whether final-15's is the same:
+sha256 of each stage's database in final-14's build, and whether final-15's and
+final-16's are the same:
 
-===========  ================================================================  ================
-stage        sha256 (final-14)                                                 final-15
-===========  ================================================================  ================
-synth        4bac236dfbbbfb5d2f29b5bf33e7f7ed97130a8830d7657308532b672b5d2da9  same
-floorplan    2f40b21be6222dc9ea15ef19afbdb5a9692d76a15426eb87889cf83f772fb11a  same
-taps         1dbdff444a0f512229a5467917c3e4c19cc04c12b7077035b755da8698f857eb  same
-pdn          dfd2264b2044b0dd6d1bf3f6366bac4bcb43d5b6c1a0d3f99b945e561300ec10  same
-scan         c799fde8dda1c8da8654cddea7e81734e0612b616e0959da1e9275c41ef56596  same
-gpl          d16204e9d3f0501119c48592ad535da5eb37fcf1911ed3676d9eaea66b32ec2b  same
-place        ef9b1595c45c306054d4325e293aee9eb296baf92167cd431d424f25a4877ffb  same
-cts          9f0c04d5c27e7e7141866250235f25bf6de1eea8a2c826f94d26738e368e2a3a  same
-cts_repair   43b494b4d5cdacb1ce11100630fce5878dd89ee328777a10f628246047b4cc5a  same
-grt          27afc61b4458a489f5356267bf963994a46ede396c8653f57561109aa365408a  same
-drt          5de7b38c4454281fceb3a9123d7a5f8673fdef20ce3e4de1c4ef70967d0f5dd9  same
-final        9dfacf2478937cd13d2d98f0d26688d85de4e5cb782ad9b5dd4a5ce3cf5f5f8c  same
-eco          62e2454f1742c99bf285663e0fa823677dd2bc6879ab5873157488926e5ab63b  same
-recover      bf6fcc27d3408a9f94f4775df1f3f8281921dd12ad8746f5be761a8a682adbcc  same
-===========  ================================================================  ================
+===========  ================================================================  ========  ========
+stage        sha256 (final-14)                                                 final-15  final-16
+===========  ================================================================  ========  ========
+synth        4bac236dfbbbfb5d2f29b5bf33e7f7ed97130a8830d7657308532b672b5d2da9  same      same
+floorplan    2f40b21be6222dc9ea15ef19afbdb5a9692d76a15426eb87889cf83f772fb11a  same      same
+taps         1dbdff444a0f512229a5467917c3e4c19cc04c12b7077035b755da8698f857eb  same      same
+pdn          dfd2264b2044b0dd6d1bf3f6366bac4bcb43d5b6c1a0d3f99b945e561300ec10  same      same
+scan         c799fde8dda1c8da8654cddea7e81734e0612b616e0959da1e9275c41ef56596  same      same
+gpl          d16204e9d3f0501119c48592ad535da5eb37fcf1911ed3676d9eaea66b32ec2b  same      same
+place        ef9b1595c45c306054d4325e293aee9eb296baf92167cd431d424f25a4877ffb  same      same
+cts          9f0c04d5c27e7e7141866250235f25bf6de1eea8a2c826f94d26738e368e2a3a  same      same
+cts_repair   43b494b4d5cdacb1ce11100630fce5878dd89ee328777a10f628246047b4cc5a  same      same
+grt          27afc61b4458a489f5356267bf963994a46ede396c8653f57561109aa365408a  same      same
+drt          5de7b38c4454281fceb3a9123d7a5f8673fdef20ce3e4de1c4ef70967d0f5dd9  same      same
+final        9dfacf2478937cd13d2d98f0d26688d85de4e5cb782ad9b5dd4a5ce3cf5f5f8c  same      same
+eco          62e2454f1742c99bf285663e0fa823677dd2bc6879ab5873157488926e5ab63b  same      same
+recover      bf6fcc27d3408a9f94f4775df1f3f8281921dd12ad8746f5be761a8a682adbcc  same      same
+===========  ================================================================  ========  ========
 
 The synthesis stage's hash is of its netlist, the others of their databases. Hand-off
 ``MANIFEST`` of final-14: 0a29c7ecbed7724ac30f33fd3dfb3ccbe51dce23f08e496757badf41f0d6cad2;
 its GDS (``build/flow/recover/spd_engine.gds``):
 1b737a074176deee5eb924d44ff93cad94205ac9589917f26df50b554295fce8. final-15's GDS, streamed
-from the same database, has another hash (b0985fe2...); the GDS files were not compared
-further.
+from the same database, has another hash (b0985fe2...), and final-16's another again
+(b05541eb...); the GDS files were not compared further.
 
 Release 1.0 (final-11): ECO database 1904c972...5df34, hand-off MANIFEST 191a4353...f318.
 

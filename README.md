@@ -23,7 +23,10 @@ redid the recovery and everything after it on that build. It passes all 14 steps
 **SIGNOFF PASS (29 checks, the lock and the record included)**. Idle standard-cell power
 is 0.503 mW on its window, under half of release 1.0's 1.178 mW. Release 1.1 is not
 declared: no single commit's `make signoff` from an empty `build/` has passed (final-15
-under Open), and the clock tree misses its targets at the final stage.
+and final-16 under Open), and the clock tree misses its targets at the final stage.
+final-16, `make signoff` from an empty `build/` at dc5ce7d on a new machine, built every
+stage database from synthesis to the recovery byte-equal to final-14's; its hand-off and
+sign-off steps had not ended when this was written.
 
 **RTL freeze.** The outline was frozen at commit `33506a6` (13,595 um2 of standard cells
 and 11,204 um2 of memories at 54%, core 263.25 x 175.50 um, die 266.49 x 177.66 um) and is
@@ -118,7 +121,7 @@ Function figures are from the RTL at HEAD (unchanged since d3eb184 but for comme
 | scan flush through eight chains, final-14's netlist | 8 chains, 10,894 flops, 0 mismatched bits of 8 x 256 at 100 MHz | `make check-scan CHECK_SCAN=build/flow/recover/spd_engine.odb` |
 | one capture cycle through the root and leaf gates, final-14's netlist | reset capture: 1,286 flops behind the core gate and 9 always-on flops at their reset values; hold capture with the gate closed: 10,817 flops keep their shifted-in values; 0 mismatched | `make check-capture CHECK_CAPTURE=build/flow/recover/spd_engine.odb` |
 | hand-off views of final-14 | Liberty, LEF, SDC and netlist checks pass (`check_views`) | `make handoff` in `make signoff` |
-| the flow repeats | final-15, a second build from an empty `build/`, is byte-equal to final-14 at every stage database from synthesis to the recovery (its GDS differs and was not compared further); release 1.0's repeats in `runs/synth-02.rst` and `runs/release-1.0.rst` | `runs/release-1.1.rst` |
+| the flow repeats | final-15 and final-16 (dc5ce7d, another machine), each from an empty `build/`, are byte-equal to final-14 at every stage database from synthesis to the recovery (their GDS files differ and were not compared further); release 1.0's repeats in `runs/synth-02.rst` and `runs/release-1.0.rst` | `runs/release-1.1.rst` |
 
 Mutants 0, 6 and 14 survive in the sign-off, and no port signal differs in any cycle of
 any of its runs for any of them. Mutant 0 sets the reset value of lane 1's copy of
@@ -161,6 +164,8 @@ Python 3 with NumPy, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_H
 |---|---|
 | `make ci` | the test command that CI runs: model tests, case check, sign-off lock, design, bench and mutants, the bench with the lane and gate monitors, four-state and `LANES` = 4 checks, the root gate proof, and beside them the flow to global placement with its constraint checks; then early sign-off, floorplan, gating and SLVT checks; prints `N passed, N failed` and its wall time |
 | `make signoff` | from an empty `build/`: the flow to the recovery stage's GDS, the whole sign-off with `--record`, `make handoff`, insertion delay, ICG and SLVT shares, outline and utilisation, scan flush, four-state reset, the `LANES` = 4 bench and the power ratios; one verdict line, and only SIGNOFF PASS passes |
+| `make signoff RELEASE=1` | as `make signoff`, with the whole sign-off run as the release run (`--release`: the recorded figures are checked, not renewed) |
+| `make grt ALWAYS_ON_TRUNK=1` | trial tree with one shared chain for the always-on registers, in `build/flow_trunk` (`runs/release-1.1.rst`, trunk-16) |
 | `make place` | synthesis, floorplan, taps, power grid, scan, placement into `build/flow` |
 | `make finish` | the flow to the final database, DEF, netlist, SPEF and GDS in `build/flow/final` |
 | `make eco` | the ECO stage on the final database into `build/flow/eco`: a driver of its own for a cluster whose registers arrive after 340 ps, the tree buffers that feed the gates as BUFx16f, a stronger buffer on a data net over the slew limit, setup by Vt swaps, hold buffers, an incremental route of the nets it touched, fill, GDS |
@@ -192,17 +197,29 @@ Release 1.1 items still open (final-14, `runs/release-1.1.rst`):
   against 350 ps; skew 93.8 ps against about 60 ps. The root gate adds a stage, and six
   placements of it were tried (best 320.4 ps at the tree stage, against 305.5 ps in
   release 1.0); the latest is one cluster of the front end's `payload` registers 52 um
-  from its gate buffer. After the ECO the latest is 334.9 ps and the skew 66.2 ps.
+  from its gate buffer. Two attempts at the late clusters at the tree stage (copies of
+  spread leaf gates; far cluster buffers fed from a gate buffer at their own centre)
+  made the latest worse (368.8 and 405.9 ps against 365.6 ps at the tree stage), and
+  their trial scripts were not kept. After the ECO the latest is 334.9 ps and the skew
+  66.2 ps.
 - `make signoff` from one commit's empty `build/`: final-14 built synthesis to the ECO
   from 629dae4 and the rest at 135a0cd. final-15 (from an empty `build/` at 84d1379,
   moved to 135a0cd during detailed routing) lost its ECO to the kernel's out-of-memory
   killer while the release run ran beside it; its stages were rebuilt for the hashes
-  only, and it has no sign-off.
+  only, and it has no sign-off. final-16 (dc5ce7d, empty `build/` and HOME) built the
+  flow in 15,046 s on a machine of 15 cores at 2.0 GHz, byte-equal to final-14 at every
+  stage, and its hand-off, sign-off and release run were still running at the end of
+  the session that started it, so they give no verdict. At that machine's speed a
+  `make signoff` and a separate release run take about 6.5 hours; `make signoff
+  RELEASE=1` runs the release run as its sign-off step and saves one sign-off run.
 - Hold at FF is +2.5 ps on a scan link inside lane 0 (`history[30]` to `history[19]`,
   40 ps of clock skew between their clusters), below the ECO's 10 ps margin for
   registers; input `s_axis_tlast` now reads +72.8 ps in the recovery's own timing.
-- The always-on branch's balance chains take 0.159 mW of the 0.503 mW at idle; one chain
-  shared by the seven ungated flops was not tried.
+- The always-on branch's balance chains take 0.159 mW of the 0.503 mW at idle. One chain
+  shared by the seven always-on flops (`ALWAYS_ON_TRUNK=1`, trunk-16) cut the chains'
+  power at the tree stage from about 134 to 53 uW at SS and kept setup at +9.8 ps at
+  global route; it was not routed or measured on the idle window, and is not in the
+  default flow.
 - Mutants 0, 6 and 14 survive in the sign-off's draw (27 of 30): the lane monitors catch
   0 and 14, and the clock gate monitor and `make prove` catch 6.
 - The RVT Liberty at SS times XOR2, XNOR2 and HAxp5 with separate unate arcs where FF has
