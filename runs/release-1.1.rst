@@ -31,8 +31,12 @@ chain link in the sign-off's shift mode. The runs of this record:
 - final-16: ``make signoff NUM_THREADS=8`` from an empty ``build/`` in a clean clone of
   dc5ce7d with an empty HOME, on a new machine (15 cores at 2.0 GHz). Every stage
   database from synthesis to the recovery is byte-equal to final-14's (table below). The
-  flow took 15,046 s, against about 3.3 h on the earlier machine; its hand-off and
-  sign-off steps were still running when this record was written.
+  flow took 15,046 s, against about 3.3 h on the earlier machine. Its whole sign-off
+  (``--record``) gave SIGNOFF PASS with 28 checks and left ``runs/signoff.csv`` unchanged;
+  hand-off (3,232 s), insertion (mean 300.3 ps, latest 334.9 ps at SS), gating (99.35%),
+  SLVT (10.92%), floorplan and utilisation passed with final-14's figures. The scan,
+  fanout, four-state, ``LANES`` = 4 and power steps, and a release run started beside
+  them on the same database, had not ended when this record was written.
 - tree-16a, tree-16b and trunk-16: trials on final-16's placed database (below).
 
 Power windows

@@ -25,8 +25,11 @@ is 0.503 mW on its window, under half of release 1.0's 1.178 mW. Release 1.1 is 
 declared: no single commit's `make signoff` from an empty `build/` has passed (final-15
 and final-16 under Open), and the clock tree misses its targets at the final stage.
 final-16, `make signoff` from an empty `build/` at dc5ce7d on a new machine, built every
-stage database from synthesis to the recovery byte-equal to final-14's; its hand-off and
-sign-off steps had not ended when this was written.
+stage database from synthesis to the recovery byte-equal to final-14's. Its whole
+sign-off gave **SIGNOFF PASS (28 checks)** with `runs/signoff.csv` unchanged, and its
+hand-off, insertion, gating, SLVT, floorplan and utilisation steps passed with final-14's
+figures; its scan, fanout, four-state, `LANES` = 4 and power steps and the release run
+beside it had not ended when this was written.
 
 **RTL freeze.** The outline was frozen at commit `33506a6` (13,595 um2 of standard cells
 and 11,204 um2 of memories at 54%, core 263.25 x 175.50 um, die 266.49 x 177.66 um) and is
@@ -208,8 +211,9 @@ Release 1.1 items still open (final-14, `runs/release-1.1.rst`):
   killer while the release run ran beside it; its stages were rebuilt for the hashes
   only, and it has no sign-off. final-16 (dc5ce7d, empty `build/` and HOME) built the
   flow in 15,046 s on a machine of 15 cores at 2.0 GHz, byte-equal to final-14 at every
-  stage, and its hand-off, sign-off and release run were still running at the end of
-  the session that started it, so they give no verdict. At that machine's speed a
+  stage; its whole sign-off passed (SIGNOFF PASS, 28 checks) and 7 of its 14 steps had
+  passed when this was written, with the rest and the release run still running, so
+  `make signoff` gives no verdict for it. At that machine's speed a
   `make signoff` and a separate release run take about 6.5 hours; `make signoff
   RELEASE=1` runs the release run as its sign-off step and saves one sign-off run.
 - Hold at FF is +2.5 ps on a scan link inside lane 0 (`history[30]` to `history[19]`,
