@@ -34,9 +34,11 @@ chain link in the sign-off's shift mode. The runs of this record:
   flow took 15,046 s, against about 3.3 h on the earlier machine. Its whole sign-off
   (``--record``) gave SIGNOFF PASS with 28 checks and left ``runs/signoff.csv`` unchanged;
   hand-off (3,232 s), insertion (mean 300.3 ps, latest 334.9 ps at SS), gating (99.35%),
-  SLVT (10.92%), floorplan and utilisation passed with final-14's figures. The scan,
-  fanout, four-state, ``LANES`` = 4 and power steps, and a release run started beside
-  them on the same database, had not ended when this record was written.
+  SLVT (10.92%), floorplan, utilisation, scan (1,182 s), fanout, four-state,
+  ``LANES`` = 4 and power (idle 0.5029 mW, quarter 34.50%, idle 1.50%) passed with
+  final-14's figures: ``make signoff: PASS (14 steps, commit dc5ce7d)`` in 20,220 s. A
+  release run started on the same database during its last steps had not ended when
+  this record was written.
 - tree-16a, tree-16b and trunk-16: trials on final-16's placed database (below).
 
 Power windows

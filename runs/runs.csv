@@ -37,5 +37,5 @@ power-10,eco,9.4,0.0,2.5,0,0,26895,122360,release 1.0's database (final-11) with
 final-12,eco,-11.8,,,0,,,120813,22d94f1 with leakage recovery inside the ECO; trial sign-off of timing fails setup at SS; idle 0.499 mW
 final-13,eco,9.9,0.0,2.5,0,0,,120813,make signoff from an empty build of 22d94f1 moved to 8886b62 before the ECO; SIGNOFF PASS 27 checks; 13 of 14 steps; idle 0.639 mW over 0.589 mW
 final-14,recover,9.9,0.0,2.5,0,0,26639,120813,synthesis to ECO from an empty build of 629dae4; recovery and later at 135a0cd; SIGNOFF PASS 28 checks; make signoff 14 of 14; idle 0.503 mW
-final-16,recover,9.9,0.0,2.5,0,,,120813,make signoff from an empty build of dc5ce7d on a new machine; every stage database byte-equal to final-14's; flow 15046 s; sign-off steps not ended in the session
+final-16,recover,9.9,0.0,2.5,0,0,,120813,make signoff from an empty build of dc5ce7d on a new machine; every stage database byte-equal to final-14's; make signoff PASS 14 of 14 with SIGNOFF PASS 28 checks in 20220 s; release run not ended
 trunk-16,grt,9.8,0.0,15.0,0,,,,ALWAYS_ON_TRUNK=1 on final-16's placed database; one shared always-on chain; chains 157.1 uW against 238.1 at SS at the tree stage; not routed

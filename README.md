@@ -25,11 +25,12 @@ is 0.503 mW on its window, under half of release 1.0's 1.178 mW. Release 1.1 is 
 declared: no single commit's `make signoff` from an empty `build/` has passed (final-15
 and final-16 under Open), and the clock tree misses its targets at the final stage.
 final-16, `make signoff` from an empty `build/` at dc5ce7d on a new machine, built every
-stage database from synthesis to the recovery byte-equal to final-14's. Its whole
-sign-off gave **SIGNOFF PASS (28 checks)** with `runs/signoff.csv` unchanged, and its
-hand-off, insertion, gating, SLVT, floorplan and utilisation steps passed with final-14's
-figures; its scan, fanout, four-state, `LANES` = 4 and power steps and the release run
-beside it had not ended when this was written.
+stage database from synthesis to the recovery byte-equal to final-14's, and **passed
+all 14 steps with SIGNOFF PASS (28 checks)** in 20,220 s (`make signoff: PASS (14 steps,
+commit dc5ce7d)`), with `runs/signoff.csv` unchanged and final-14's figures (idle 0.503
+mW, quarter 34.50%, idle 1.50%, insertion 300.3/334.9 ps). The release run on its
+database, started beside its last steps, had not ended when this was written, so release
+1.1 is still not declared.
 
 **RTL freeze.** The outline was frozen at commit `33506a6` (13,595 um2 of standard cells
 and 11,204 um2 of memories at 54%, core 263.25 x 175.50 um, die 266.49 x 177.66 um) and is
@@ -72,7 +73,7 @@ Figures are final-14's unless a column names another run. Release 1.0's figures
 | covariance frame | <= 512 cycles | 512 | sign-off bench | closed |
 | cells | about 115,000 (planned size, corrected); ceiling 230,000 | 120,813 placed (384 spares included); 113,800 after synthesis | sign-off `size`, synthesis | closed |
 | full scan | eight chains, 100 MHz shift | 8 chains of 1,361 or 1,362 flops (10,894), 0 mismatched bits of 8 x 256 at 100 MHz | `make check-scan` | closed |
-| `make signoff` | SIGNOFF PASS and every script | final-14: PASS, 14 of 14 steps, SIGNOFF PASS (28 checks); not from one commit's empty `build/` | `make signoff` | open |
+| `make signoff` | SIGNOFF PASS and every script | final-16: PASS, 14 of 14 steps, SIGNOFF PASS (28 checks), from an empty `build/` at dc5ce7d | `make signoff` | closed |
 | release run | SIGNOFF PASS, nothing open | SIGNOFF PASS (29 checks) on final-14's database at 135a0cd | `signoff run signoff/spd_engine.toml --release -j 6 -D stage=recover --out build/signoff_release` | closed for final-14; 1.1 not declared |
 
 Timing on paths to or from a memory pin, memory power and IR drop rest on the kit's
@@ -211,9 +212,8 @@ Release 1.1 items still open (final-14, `runs/release-1.1.rst`):
   killer while the release run ran beside it; its stages were rebuilt for the hashes
   only, and it has no sign-off. final-16 (dc5ce7d, empty `build/` and HOME) built the
   flow in 15,046 s on a machine of 15 cores at 2.0 GHz, byte-equal to final-14 at every
-  stage; its whole sign-off passed (SIGNOFF PASS, 28 checks) and 7 of its 14 steps had
-  passed when this was written, with the rest and the release run still running, so
-  `make signoff` gives no verdict for it. At that machine's speed a
+  stage, and `make signoff` passed all 14 steps (SIGNOFF PASS, 28 checks) in 20,220 s.
+  The release run on its database at dc5ce7d had not ended when this was written. At that machine's speed a
   `make signoff` and a separate release run take about 6.5 hours; `make signoff
   RELEASE=1` runs the release run as its sign-off step and saves one sign-off run.
 - Hold at FF is +2.5 ps on a scan link inside lane 0 (`history[30]` to `history[19]`,
