@@ -22,8 +22,8 @@ redid the recovery and everything after it on that build. It passes all 14 steps
 **SIGNOFF PASS (28 checks)**, and the release run on its database at 135a0cd gives
 **SIGNOFF PASS (29 checks, the lock and the record included)**. Idle standard-cell power
 is 0.503 mW on its window, under half of release 1.0's 1.178 mW. Release 1.1 is not
-declared: no single commit's `make signoff` from an empty `build/` has passed (final-15
-and final-16 under Open), and the clock tree misses its targets at the final stage.
+declared: the release run at dc5ce7d has not ended (final-16 under Open), and the clock
+tree misses its targets at the final stage.
 final-16, `make signoff` from an empty `build/` at dc5ce7d on a new machine, built every
 stage database from synthesis to the recovery byte-equal to final-14's, and **passed
 all 14 steps with SIGNOFF PASS (28 checks)** in 20,220 s (`make signoff: PASS (14 steps,
@@ -206,7 +206,7 @@ Release 1.1 items still open (final-14, `runs/release-1.1.rst`):
   made the latest worse (368.8 and 405.9 ps against 365.6 ps at the tree stage), and
   their trial scripts were not kept. After the ECO the latest is 334.9 ps and the skew
   66.2 ps.
-- `make signoff` from one commit's empty `build/`: final-14 built synthesis to the ECO
+- The release run at one commit: final-14 built synthesis to the ECO
   from 629dae4 and the rest at 135a0cd. final-15 (from an empty `build/` at 84d1379,
   moved to 135a0cd during detailed routing) lost its ECO to the kernel's out-of-memory
   killer while the release run ran beside it; its stages were rebuilt for the hashes
