@@ -37,9 +37,14 @@ chain link in the sign-off's shift mode. The runs of this record:
   SLVT (10.92%), floorplan, utilisation, scan (1,182 s), fanout, four-state,
   ``LANES`` = 4 and power (idle 0.5029 mW, quarter 34.50%, idle 1.50%) passed with
   final-14's figures: ``make signoff: PASS (14 steps, commit dc5ce7d)`` in 20,220 s. A
-  release run started on the same database during its last steps had not ended when
-  this record was written.
+  release run started on the same database during its last steps was stopped with the
+  machine's session before its verdict.
 - tree-16a, tree-16b and trunk-16: trials on final-16's placed database (below).
+- the release run of 1.1: ``signoff run signoff/spd_engine.toml --release -j 6 -D
+  stage=recover --out build/signoff_release`` at 9995ca0 on final-16's recovery database
+  (section Release run).
+- final-17: ``make signoff NUM_THREADS=8 RELEASE=1`` from an empty ``build/`` in a clean
+  clone of 9995ca0 with an empty HOME, on final-16's machine.
 
 Power windows
 =============
@@ -273,6 +278,42 @@ gate drives the long wires in place of a BUFx24, and its edge slows every cluste
 it. Neither was kept; with the six placements above, eight attempts have missed the
 final-stage targets, which stay open.
 
+Release run
+===========
+
+At 9995ca0, on final-16's recovery database, the release run gives ``SIGNOFF PASS
+spd_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`` in
+3,402 s at ``-j 6`` (``runs/release-1.1-signoff.txt``). Its record check finds every
+figure as recorded (19 of 19 items), and the lock check finds 0 of 28 locked files
+changed. The figures read from its report against the README's:
+
+=================================  ============================  ==================
+figure                             release run                   README (final-14)
+=================================  ============================  ==================
+setup at SS                        +9.934 ps                     +9.9 ps
+hold at FF                         +2.533 ps, lane 0 scan link   +2.5 ps, same path
+shift setup at SS                  +4,161.8 ps                   +4,161.8 ps
+port skew at SS                    36.3 ps                       36.3 ps
+clock pin slew at TT               37.5 ps, 0 of 10,894 over     37.5 ps
+worst slew, worst load             299.1 ps, 14.23 fF at FF      299.1 ps, 14.2 fF
+IR drop VDD / VSS                  0.72 / 0.68%                  0.72 / 0.68%
+routing, LVS                       0 violations, 0 opens;        0, 0; 7 of 7
+                                   7 of 7
+coverage                           100% lines, 100% branches     100%, 100%
+mutants                            26 of 30; 20 of 20 control    27 of 30; 20 of 20
+full load with the memories        65.504 mW                     65.504 mW (record)
+cells after synthesis, die         113,800; 47,345 um2           113,800; 47,345 um2
+=================================  ============================  ==================
+
+The one difference is mutant 9 (``head_valid`` stuck at 1 in the front end's header
+take): at a release the sign-off counts only the benches of ``design.json``, and the run
+that catches it, ``+test=config +cases=tests/cases/gate``, is an ``[[extra_bench]]``
+(final-16's working sign-off lists it as caught there). 26 of 30 meets the bar of 26.
+
+final-17's stage databases, compared with the table under Stage databases as they were
+written: synthesis to the tree repair equal; the later stages had not ended when this
+record was written.
+
 DRC on further windows
 ======================
 
@@ -405,13 +446,15 @@ hold buffers                                1,892                   1,994
 Not checked
 ===========
 
-- No single commit's ``make signoff`` from an empty ``build/`` has passed: final-14
-  built its stages at two commits, and final-15's end is given above as far as it ran.
+- The release run and final-16's ``make signoff`` were made at two commits (9995ca0 and
+  dc5ce7d), whose differences are listed in the README (Release 1.1); final-17 makes both
+  at 9995ca0 and is given above as far as it ran.
 - The stage's own timing at FF rests on OpenSTA dropping the FF arcs of RVT XOR2,
   XNOR2 and HAxp5 with both corners loaded; only the sign-off's one-corner timing was
   read on them.
 - DRC ran on 263 of the die's 486 windows (five draws); the rest were not checked.
 - final-15 has no sign-off, hand-off or project checks; only its stage hashes are read.
-- The clock tree's final-stage targets (mean, latest, skew) were not attempted again in
-  this release's last build; the attempts above are from the earlier machine.
+- The clock tree's final-stage targets (mean, latest, skew): of the eight attempts
+  above, six were judged on the earlier machine and two (tree-16a, tree-16b) at the tree
+  stage only, with placement estimates.
 - Only 8 threads are shown to repeat.

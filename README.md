@@ -12,25 +12,14 @@ covariance with its next seven neighbours, which firmware reads back. One clock,
 
 ![routed block](runs/final-14.png)
 
-**State.** Release 1.0 (commit 3267e1e) is the last declared release. Release 1.1 (a
-clock gate at the root of the tree, leakage recovery by Vt swaps after the ECO, 384 spare
-cells, power on each load's own window, shift constraints that time every chain link) is
-built as final-14 (`runs/release-1.1.rst`). `make signoff` from an empty `build/` in a
-clean clone of 629dae4 built synthesis to the ECO; `make signoff` at 135a0cd, whose
-changes from 629dae4 touch only the recovery stage, the CI script and the power report,
-redid the recovery and everything after it on that build. It passes all 14 steps with
-**SIGNOFF PASS (28 checks)**, and the release run on its database at 135a0cd gives
-**SIGNOFF PASS (29 checks, the lock and the record included)**. Idle standard-cell power
-is 0.503 mW on its window, under half of release 1.0's 1.178 mW. Release 1.1 is not
-declared: the release run at dc5ce7d has not ended (final-16 under Open), and the clock
-tree misses its targets at the final stage.
-final-16, `make signoff` from an empty `build/` at dc5ce7d on a new machine, built every
-stage database from synthesis to the recovery byte-equal to final-14's, and **passed
-all 14 steps with SIGNOFF PASS (28 checks)** in 20,220 s (`make signoff: PASS (14 steps,
-commit dc5ce7d)`), with `runs/signoff.csv` unchanged and final-14's figures (idle 0.503
-mW, quarter 34.50%, idle 1.50%, insertion 300.3/334.9 ps). The release run on its
-database, started beside its last steps, had not ended when this was written, so release
-1.1 is still not declared.
+**State.** Release 1.1 is commit 9995ca0 (section Release 1.1 below, `runs/release-1.1.rst`):
+a clock gate at the root of the tree, leakage recovery by Vt swaps after the ECO, 384
+spare cells, power on each load's own window, and shift constraints that time every chain
+link. Its release run gives **SIGNOFF PASS (29 checks, the lock and the record
+included)**, and `make signoff` from an empty `build/` passed all 14 steps with **SIGNOFF
+PASS (28 checks)** (final-16). Idle standard-cell power is 0.503 mW on its window, under
+half of release 1.0's 1.178 mW. The clock tree still misses its targets at the final
+stage, before the ECO (Open).
 
 **RTL freeze.** The outline was frozen at commit `33506a6` (13,595 um2 of standard cells
 and 11,204 um2 of memories at 54%, core 263.25 x 175.50 um, die 266.49 x 177.66 um) and is
@@ -74,7 +63,7 @@ Figures are final-14's unless a column names another run. Release 1.0's figures
 | cells | about 115,000 (planned size, corrected); ceiling 230,000 | 120,813 placed (384 spares included); 113,800 after synthesis | sign-off `size`, synthesis | closed |
 | full scan | eight chains, 100 MHz shift | 8 chains of 1,361 or 1,362 flops (10,894), 0 mismatched bits of 8 x 256 at 100 MHz | `make check-scan` | closed |
 | `make signoff` | SIGNOFF PASS and every script | final-16: PASS, 14 of 14 steps, SIGNOFF PASS (28 checks), from an empty `build/` at dc5ce7d | `make signoff` | closed |
-| release run | SIGNOFF PASS, nothing open | SIGNOFF PASS (29 checks) on final-14's database at 135a0cd | `signoff run signoff/spd_engine.toml --release -j 6 -D stage=recover --out build/signoff_release` | closed for final-14; 1.1 not declared |
+| release run | SIGNOFF PASS, nothing open | SIGNOFF PASS (29 checks) at 9995ca0 on final-16's database | `signoff run signoff/spd_engine.toml --release -j 6 -D stage=recover --out build/signoff_release` | closed |
 
 Timing on paths to or from a memory pin, memory power and IR drop rest on the kit's
 typical-only memory views (derated by 10% in the SDC), so they are estimates. The power
@@ -116,7 +105,8 @@ Function figures are from the RTL at HEAD (unchanged since d3eb184 but for comme
 | committed cases equal the generator's | 32 files match | `python3 model/gen_cases.py --check` |
 | bench on RTL, 12 runs (the gate's first frame after idle among them) | all pass; frame 256 cycles, covariance frame 512, event latency 12 | `signoff run signoff/spd_engine.toml --only design,bench --out build/signoff_bench` |
 | coverage | 100% of lines (920), 100% of branches | sign-off `coverage` of final-14 |
-| mutants | 27 of 30 caught, 20 of 20 in control logic; survivors 0, 6 and 14 | sign-off `mutants` of final-14 |
+| mutants | 27 of 30 caught, 20 of 20 in control logic; survivors 0, 6 and 14 | sign-off `mutants` of final-14 and final-16 |
+| mutants at the release | 26 of 30 caught, 20 of 20 in control logic; survivors 0, 6, 9 and 14 (extra benches do not count at a release) | release run at 9995ca0 |
 | lane and clock gate monitors, 16 runs | all pass; each assertion seen to fail on its mutant (0, 14; 6 for the gate) | `scripts/run_bench.sh` |
 | root gate enable covers every register update | proved for `LANES` = 2 and 4 (abc pdr); a 262-cycle counterexample with the lanes' term removed | `make prove` |
 | four-state reset simulation (Icarus) | no unknown control output in 2,892 cycles | `make check-four-state` |
@@ -139,7 +129,10 @@ keep the gate open in every frame of the benches. The lane monitors
 the gate open) and `make prove` catch 6. The sign-off's mutant runs simulate a flattened
 netlist without the modules' names, and its bench may not bind into the design, so the
 monitors run only in the project's own Verilator benches (`run_bench.sh`, `lanes4.sh`,
-and so in CI).
+and so in CI). At a release the sign-off counts only the benches of `design.json`, not
+the clock gate cases under `[[extra_bench]]`, so mutant 9 (`head_valid` stuck at 1 in
+the front end's header take) survives there too; the gate cases' `+test=config` run
+catches it in the working sign-off (final-16). The locked bench is not changed for it.
 
 ## Layout of the repository
 
@@ -188,13 +181,12 @@ Python 3 with NumPy, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_H
 `build/` is best made a link to a folder under `/var/cache`; the flow redoes a stage when
 the content of its inputs changes.
 
-CI (`.ci/run` on a clean clone with an empty HOME) passed in 1,407 s of wall time at
-commit 892d9bc, the flow to global placement running beside the function steps (12
-passed, 0 failed), with other flow and DRC runs on the machine.
+CI (`.ci/run` on a clean clone with an empty HOME) passed in 3,120 s of wall time at
+commit 9995ca0, the flow to global placement running beside the function steps.
 
 ## Open
 
-Release 1.1 items still open (final-14, `runs/release-1.1.rst`):
+Items still open in release 1.1 (final-14 and final-16, `runs/release-1.1.rst`):
 
 - The clock tree at the final stage, before the ECO: mean arrival 302.5 ps at SS and
   194.6 ps at FF, against release 1.0's 271.7 and 174.3 ps within 5 ps; latest 364.7 ps
@@ -206,16 +198,6 @@ Release 1.1 items still open (final-14, `runs/release-1.1.rst`):
   made the latest worse (368.8 and 405.9 ps against 365.6 ps at the tree stage), and
   their trial scripts were not kept. After the ECO the latest is 334.9 ps and the skew
   66.2 ps.
-- The release run at one commit: final-14 built synthesis to the ECO
-  from 629dae4 and the rest at 135a0cd. final-15 (from an empty `build/` at 84d1379,
-  moved to 135a0cd during detailed routing) lost its ECO to the kernel's out-of-memory
-  killer while the release run ran beside it; its stages were rebuilt for the hashes
-  only, and it has no sign-off. final-16 (dc5ce7d, empty `build/` and HOME) built the
-  flow in 15,046 s on a machine of 15 cores at 2.0 GHz, byte-equal to final-14 at every
-  stage, and `make signoff` passed all 14 steps (SIGNOFF PASS, 28 checks) in 20,220 s.
-  The release run on its database at dc5ce7d had not ended when this was written. At that machine's speed a
-  `make signoff` and a separate release run take about 6.5 hours; `make signoff
-  RELEASE=1` runs the release run as its sign-off step and saves one sign-off run.
 - Hold at FF is +2.5 ps on a scan link inside lane 0 (`history[30]` to `history[19]`,
   40 ps of clock skew between their clusters), below the ECO's 10 ps margin for
   registers; input `s_axis_tlast` now reads +72.8 ps in the recovery's own timing.
@@ -224,14 +206,38 @@ Release 1.1 items still open (final-14, `runs/release-1.1.rst`):
   power at the tree stage from about 134 to 53 uW at SS and kept setup at +9.8 ps at
   global route; it was not routed or measured on the idle window, and is not in the
   default flow.
-- Mutants 0, 6 and 14 survive in the sign-off's draw (27 of 30): the lane monitors catch
-  0 and 14, and the clock gate monitor and `make prove` catch 6.
+- Mutants 0, 6 and 14 survive in the sign-off's draw (27 of 30), and 9 as well at the
+  release (26 of 30): the lane monitors catch 0 and 14, the clock gate monitor and `make
+  prove` catch 6, and the gate cases' bench catches 9.
 - The RVT Liberty at SS times XOR2, XNOR2 and HAxp5 with separate unate arcs where FF has
   one: with both corners loaded, OpenSTA drops the FF arcs of those RVT cells (STA-1111).
   The recovery's own hold reading at FF rests on that; the sign-off reads one corner at a
   time.
 
 Release 1.0's weaknesses stand as listed in its README at 3267e1e.
+
+## Release 1.1
+
+Release 1.1 is commit 9995ca0 (`runs/release-1.1.rst`). The release run, `signoff run
+signoff/spd_engine.toml --release -j 6 -D stage=recover --out build/signoff_release` at
+that commit on final-16's recovery database, gives **SIGNOFF PASS (29 checks, the lock and
+the record included)** in 3,402 s (`runs/release-1.1-signoff.txt`). Its figures (setup
++9.9 ps at SS, hold +2.5 ps at FF, 65.504 mW at full load with the memories, 113,800
+cells after synthesis, die 47,345 um2, frames of 256 and 512 cycles, event latency 12)
+equal the recorded ones and this README's. final-16, `make signoff NUM_THREADS=8` from an
+empty `build/` and HOME in a clean clone of dc5ce7d, passed all 14 steps with SIGNOFF
+PASS (28 checks) and left `runs/signoff.csv` unchanged. From dc5ce7d to 9995ca0 only run
+records, this README, the `RELEASE` option of `make signoff` and the opt-in trial tree
+(`ALWAYS_ON_TRUNK=1`) change. final-17, `make signoff NUM_THREADS=8 RELEASE=1` from an
+empty `build/` at 9995ca0, built every stage database up to the tree repair byte-equal to
+final-16's (the tree stage's sha256 9f0c04d5...); its later stages were still running when
+this was written.
+
+Release 1.1 is rebuilt from its commit: `git checkout 9995ca0`, link `build/` to an empty
+folder, and `make signoff NUM_THREADS=8 RELEASE=1`, about 5.6 hours on 15 cores at 2.0
+GHz. The hand-off database is then `build/flow/recover`, its views are in
+`build/handoff`, and the release verdict is the last line of
+`build/signoff_run/whole.txt`.
 
 ## Release 1.0
 
