@@ -121,10 +121,35 @@ setup at SS after global route repair      +10.1 ps          +9.8 ps
 worst hold after global route repair       +15.0 ps          +15.0 ps
 =========================================  ================  ================
 
-The always-on chains fall from about 134 to 53 uW at SS, taking the gated chains as equal. On final-14's idle figure
-(0.159 mW of chains at TT) that would be about 0.06 mW, and idle near 0.40 mW, but the
-trial was not routed, extracted or measured on the idle window, so no idle figure is
-claimed. It is left out of the default flow so that the release build repeats final-14.
+The always-on chains fall from about 134 to 53 uW at SS, taking the gated chains as equal.
+
+trunk-16 was then routed to its final stage (``drt.tcl`` and ``finish.tcl`` run by hand
+on its global-route database, 8 threads, 0 router violations) and measured on the idle
+window with ``signoff run signoff/spd_engine.toml --only power -D stage=final -D
+workload=test=idle``, beside the same run on final-16's final stage. Both are before the
+ECO and the leakage recovery, so their leakage is the final stage's
+(``runs/trunk-16-idle.txt``, from ``scripts/power_groups.py``):
+
+=========================================  ================  ================
+idle window, final stage (mW)              final-16          trunk-16
+=========================================  ================  ================
+clock pin and always-on buffers            0.039             0.028
+balance chains                             0.159 (97)        0.058 (51)
+ICGs, registers, data and other logic      0.025             0.025
+hold buffers                               0.000 (1,990)     0.001 (2,045)
+leakage of standard cells                  0.414             0.414
+standard cells in all                      0.638             0.525
+setup at SS / hold at FF, stage report     +1.8 / +7.5 ps    -0.0 / +0.9 ps
+=========================================  ================  ================
+
+The shared chain takes 0.113 mW off idle at the final stage. On the released database
+(0.503 mW) that would be about 0.39 mW, if the ECO and the recovery treat the trial as
+they treat the default tree; they were not run on it, nor was any sign-off check but
+power, so the trial is not released. Its final stage reads 0.0 ps of setup and 0.9 ps
+of hold in the stage's own report, where the default reads 1.8 and 7.5 ps; the ECO's
+margins were not tried on it. The trial's tree stage was built from the working copy of
+the tree script at dc5ce7d that the ``ALWAYS_ON_TRUNK`` option of 21667a5 carries; the
+two were not compared database for database.
 
 Leakage recovery
 ================
@@ -354,7 +379,9 @@ no.   finding                                     run or test                   
                                                   ``slack`` in shift; ``make check-capture``
 5     leakage                                     recovery stage, final-14: 0.430 to 0.279     closed
                                                   mW at idle
-6     idle switching outside the clock            idle groups above: the always-on branch      open
+6     idle switching outside the clock            idle groups above; trunk-16 routed: 0.638    open
+                                                  to 0.525 mW at the final stage, not
+                                                  released
 7     no spare cells                              384 in 32 groups (``doc/integration.rst``)   closed
 8     the memories' share mislabelled             README and ``doc/integration.rst``, Power    closed
 9     hold at FF of 2.5 ps on ``s_axis_tlast``    ECO reads the SPEF before the SDC; the       see above

@@ -202,10 +202,11 @@ Items still open in release 1.1 (final-14 and final-16, `runs/release-1.1.rst`):
   40 ps of clock skew between their clusters), below the ECO's 10 ps margin for
   registers; input `s_axis_tlast` now reads +72.8 ps in the recovery's own timing.
 - The always-on branch's balance chains take 0.159 mW of the 0.503 mW at idle. One chain
-  shared by the seven always-on flops (`ALWAYS_ON_TRUNK=1`, trunk-16) cut the chains'
-  power at the tree stage from about 134 to 53 uW at SS and kept setup at +9.8 ps at
-  global route; it was not routed or measured on the idle window, and is not in the
-  default flow.
+  shared by the seven always-on flops (`ALWAYS_ON_TRUNK=1`, trunk-16), routed to the
+  final stage, takes idle from 0.638 to 0.525 mW there (chains 0.159 to 0.058 mW, same
+  measurement on final-16's final stage, `runs/trunk-16-idle.txt`), with setup 0.0 ps and
+  hold +0.9 ps in the stage's own report. It has had no ECO, recovery or sign-off beyond
+  power, and is not in the default flow or the release.
 - Mutants 0, 6 and 14 survive in the sign-off's draw (27 of 30), and 9 as well at the
   release (26 of 30): the lane monitors catch 0 and 14, the clock gate monitor and `make
   prove` catch 6, and the gate cases' bench catches 9.
