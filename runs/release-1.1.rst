@@ -140,14 +140,17 @@ hold buffers                               0.000 (1,990)     0.001 (2,045)
 leakage of standard cells                  0.414             0.414
 standard cells in all                      0.638             0.525
 setup at SS / hold at FF, stage report     +1.8 / +7.5 ps    -0.0 / +0.9 ps
+clock arrival at SS, mean / latest / skew  302.5 / 364.7 /   310.4 / 362.1 /
+(``scripts/insertion_delay.tcl``)          93.8 ps           96.8 ps
 =========================================  ================  ================
 
 The shared chain takes 0.113 mW off idle at the final stage. On the released database
 (0.503 mW) that would be about 0.39 mW, if the ECO and the recovery treat the trial as
 they treat the default tree; they were not run on it, nor was any sign-off check but
 power, so the trial is not released. Its final stage reads 0.0 ps of setup and 0.9 ps
-of hold in the stage's own report, where the default reads 1.8 and 7.5 ps; the ECO's
-margins were not tried on it. The trial's tree stage was built from the working copy of
+of hold in the stage's own report, where the default reads 1.8 and 7.5 ps, and its mean
+clock arrival is 8 ps later, further from the tree's target; the ECO's margins were not
+tried on it. The trial's tree stage was built from the working copy of
 the tree script at dc5ce7d that the ``ALWAYS_ON_TRUNK`` option of 21667a5 carries; the
 two were not compared database for database.
 
