@@ -339,8 +339,11 @@ that catches it, ``+test=config +cases=tests/cases/gate``, is an ``[[extra_bench
 (final-16's working sign-off lists it as caught there). 26 of 30 meets the bar of 26.
 
 final-17's stage databases, compared with the table under Stage databases as they were
-written: synthesis to the tree repair equal; the later stages had not ended when this
-record was written.
+written: every one from synthesis to the recovery is equal (column final-17). Its flow
+took about 4 h 50 min (16:04 to about 21:00), slower than final-16's 15,046 s because the
+trunk-16 trial's detailed route and two power runs shared the machine for its first
+three hours. Its whole sign-off, hand-off and project steps had not ended when this
+record was written, so final-17 has no verdict here.
 
 DRC on further windows
 ======================
@@ -398,27 +401,27 @@ no.   finding                                     run or test                   
 Stage databases
 ===============
 
-sha256 of each stage's database in final-14's build, and whether final-15's and
-final-16's are the same:
+sha256 of each stage's database in final-14's build, and whether final-15's, final-16's
+and final-17's are the same:
 
-===========  ================================================================  ========  ========
-stage        sha256 (final-14)                                                 final-15  final-16
-===========  ================================================================  ========  ========
-synth        4bac236dfbbbfb5d2f29b5bf33e7f7ed97130a8830d7657308532b672b5d2da9  same      same
-floorplan    2f40b21be6222dc9ea15ef19afbdb5a9692d76a15426eb87889cf83f772fb11a  same      same
-taps         1dbdff444a0f512229a5467917c3e4c19cc04c12b7077035b755da8698f857eb  same      same
-pdn          dfd2264b2044b0dd6d1bf3f6366bac4bcb43d5b6c1a0d3f99b945e561300ec10  same      same
-scan         c799fde8dda1c8da8654cddea7e81734e0612b616e0959da1e9275c41ef56596  same      same
-gpl          d16204e9d3f0501119c48592ad535da5eb37fcf1911ed3676d9eaea66b32ec2b  same      same
-place        ef9b1595c45c306054d4325e293aee9eb296baf92167cd431d424f25a4877ffb  same      same
-cts          9f0c04d5c27e7e7141866250235f25bf6de1eea8a2c826f94d26738e368e2a3a  same      same
-cts_repair   43b494b4d5cdacb1ce11100630fce5878dd89ee328777a10f628246047b4cc5a  same      same
-grt          27afc61b4458a489f5356267bf963994a46ede396c8653f57561109aa365408a  same      same
-drt          5de7b38c4454281fceb3a9123d7a5f8673fdef20ce3e4de1c4ef70967d0f5dd9  same      same
-final        9dfacf2478937cd13d2d98f0d26688d85de4e5cb782ad9b5dd4a5ce3cf5f5f8c  same      same
-eco          62e2454f1742c99bf285663e0fa823677dd2bc6879ab5873157488926e5ab63b  same      same
-recover      bf6fcc27d3408a9f94f4775df1f3f8281921dd12ad8746f5be761a8a682adbcc  same      same
-===========  ================================================================  ========  ========
+===========  ================================================================  ========  ========  ========
+stage        sha256 (final-14)                                                 final-15  final-16  final-17
+===========  ================================================================  ========  ========  ========
+synth        4bac236dfbbbfb5d2f29b5bf33e7f7ed97130a8830d7657308532b672b5d2da9  same      same      same
+floorplan    2f40b21be6222dc9ea15ef19afbdb5a9692d76a15426eb87889cf83f772fb11a  same      same      same
+taps         1dbdff444a0f512229a5467917c3e4c19cc04c12b7077035b755da8698f857eb  same      same      same
+pdn          dfd2264b2044b0dd6d1bf3f6366bac4bcb43d5b6c1a0d3f99b945e561300ec10  same      same      same
+scan         c799fde8dda1c8da8654cddea7e81734e0612b616e0959da1e9275c41ef56596  same      same      same
+gpl          d16204e9d3f0501119c48592ad535da5eb37fcf1911ed3676d9eaea66b32ec2b  same      same      same
+place        ef9b1595c45c306054d4325e293aee9eb296baf92167cd431d424f25a4877ffb  same      same      same
+cts          9f0c04d5c27e7e7141866250235f25bf6de1eea8a2c826f94d26738e368e2a3a  same      same      same
+cts_repair   43b494b4d5cdacb1ce11100630fce5878dd89ee328777a10f628246047b4cc5a  same      same      same
+grt          27afc61b4458a489f5356267bf963994a46ede396c8653f57561109aa365408a  same      same      same
+drt          5de7b38c4454281fceb3a9123d7a5f8673fdef20ce3e4de1c4ef70967d0f5dd9  same      same      same
+final        9dfacf2478937cd13d2d98f0d26688d85de4e5cb782ad9b5dd4a5ce3cf5f5f8c  same      same      same
+eco          62e2454f1742c99bf285663e0fa823677dd2bc6879ab5873157488926e5ab63b  same      same      same
+recover      bf6fcc27d3408a9f94f4775df1f3f8281921dd12ad8746f5be761a8a682adbcc  same      same      same
+===========  ================================================================  ========  ========  ========
 
 The synthesis stage's hash is of its netlist, the others of their databases. Hand-off
 ``MANIFEST`` of final-14: 0a29c7ecbed7724ac30f33fd3dfb3ccbe51dce23f08e496757badf41f0d6cad2;
@@ -477,8 +480,9 @@ Not checked
 ===========
 
 - The release run and final-16's ``make signoff`` were made at two commits (9995ca0 and
-  dc5ce7d), whose differences are listed in the README (Release 1.1); final-17 makes both
-  at 9995ca0 and is given above as far as it ran.
+  dc5ce7d), whose differences are listed in the README (Release 1.1). final-17 rebuilt
+  every stage database at 9995ca0 byte-equal, but its sign-off and project steps had not
+  ended.
 - The stage's own timing at FF rests on OpenSTA dropping the FF arcs of RVT XOR2,
   XNOR2 and HAxp5 with both corners loaded; only the sign-off's one-corner timing was
   read on them.

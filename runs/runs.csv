@@ -41,3 +41,4 @@ final-16,recover,9.9,0.0,2.5,0,0,,120813,make signoff from an empty build of dc5
 trunk-16,grt,9.8,0.0,15.0,0,,,,ALWAYS_ON_TRUNK=1 on final-16's placed database; one shared always-on chain; chains 157.1 uW against 238.1 at SS at the tree stage; not routed
 release-1.1,recover,9.9,0.0,2.5,0,0,,120813,release run at 9995ca0 on final-16's recovery database: SIGNOFF PASS 29 checks in 3402 s; record 19 of 19; mutants 26 of 30 (extra benches not counted)
 trunk-16r,final,0.0,,0.9,0,0,,,trunk-16 routed to the final stage by hand (drt and finish at 8 threads); idle window standard cells 0.525 mW against 0.638 on final-16's final stage; chains 0.058 against 0.159 mW; no ECO or sign-off
+final-17,recover,,,,,,,,make signoff RELEASE=1 from an empty build of 9995ca0; every stage database byte-equal to final-14's; sign-off and project steps not ended at this commit

@@ -115,7 +115,7 @@ Function figures are from the RTL at HEAD (unchanged since d3eb184 but for comme
 | scan flush through eight chains, final-14's netlist | 8 chains, 10,894 flops, 0 mismatched bits of 8 x 256 at 100 MHz | `make check-scan CHECK_SCAN=build/flow/recover/spd_engine.odb` |
 | one capture cycle through the root and leaf gates, final-14's netlist | reset capture: 1,286 flops behind the core gate and 9 always-on flops at their reset values; hold capture with the gate closed: 10,817 flops keep their shifted-in values; 0 mismatched | `make check-capture CHECK_CAPTURE=build/flow/recover/spd_engine.odb` |
 | hand-off views of final-14 | Liberty, LEF, SDC and netlist checks pass (`check_views`) | `make handoff` in `make signoff` |
-| the flow repeats | final-15 and final-16 (dc5ce7d, another machine), each from an empty `build/`, are byte-equal to final-14 at every stage database from synthesis to the recovery (their GDS files differ and were not compared further); release 1.0's repeats in `runs/synth-02.rst` and `runs/release-1.0.rst` | `runs/release-1.1.rst` |
+| the flow repeats | final-15, final-16 (dc5ce7d, another machine) and final-17 (9995ca0), each from an empty `build/`, are byte-equal to final-14 at every stage database from synthesis to the recovery (their GDS files differ and were not compared further); release 1.0's repeats in `runs/synth-02.rst` and `runs/release-1.0.rst` | `runs/release-1.1.rst` |
 
 Mutants 0, 6 and 14 survive in the sign-off, and no port signal differs in any cycle of
 any of its runs for any of them. Mutant 0 sets the reset value of lane 1's copy of
@@ -230,9 +230,10 @@ empty `build/` and HOME in a clean clone of dc5ce7d, passed all 14 steps with SI
 PASS (28 checks) and left `runs/signoff.csv` unchanged. From dc5ce7d to 9995ca0 only run
 records, this README, the `RELEASE` option of `make signoff` and the opt-in trial tree
 (`ALWAYS_ON_TRUNK=1`) change. final-17, `make signoff NUM_THREADS=8 RELEASE=1` from an
-empty `build/` at 9995ca0, built every stage database up to the tree repair byte-equal to
-final-16's (the tree stage's sha256 9f0c04d5...); its later stages were still running when
-this was written.
+empty `build/` and HOME in a clean clone of 9995ca0, built every stage database from
+synthesis to the recovery byte-equal to final-16's (hand-off database sha256
+bf6fcc27...); its sign-off and project steps were still running when this was written,
+so no verdict of its own is claimed.
 
 Release 1.1 is rebuilt from its commit: `git checkout 9995ca0`, link `build/` to an empty
 folder, and `make signoff NUM_THREADS=8 RELEASE=1`, about 5.6 hours on 15 cores at 2.0
