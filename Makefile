@@ -105,11 +105,10 @@ $(eval $(call stage,gpl,$(SCAN),$(SCRIPTS)/pins.tcl $(SCRIPTS)/scan_stitch.tcl $
 $(eval $(call stage,place,$(GPL),$(SDC) $(SCRIPTS)/spares.tcl))
 
 # CI flow and checks
-# A check is mode:flow. Flow 1 leaves scan_en free as the flow does, and 0 holds it by
-# case analysis as the sign-off does. Shift is checked with scan_en free only, because
-# OpenSTA passes no clock through an ICG whose SE is held at 1 and every gated register
-# would read as unconstrained. The sign-off's early run times them.
-CI_CHECKS := func:1 func:0 shift:1
+# A check is mode:flow. Flow 1 leaves scan_en free in the functional mode as the flow
+# does, and 0 holds it low by case analysis as the sign-off does. Shift leaves it free
+# in both.
+CI_CHECKS := func:1 func:0 shift:0
 ci-flow: $(GPL)
 	@for check in $(CI_CHECKS); do \
 	  mode=$${check%:*}; flow=$${check#*:}; log=$(FLOW)/gpl/ci_checks_$${mode}_$${flow}.log; \

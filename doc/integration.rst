@@ -50,11 +50,9 @@ file                              content
 The kit's extraction rules hold one RC corner, so the two SPEF files carry the same
 extraction: the ECO stage's, with the same rules and via resistances as the sign-off's.
 
-In ``spd_engine_shift.sdc`` the SE pins of the scan flops are held at 1 by case
-analysis, and ``scan_en`` stays free at the ICGs. Held at the port, it would stop
-OpenSTA from passing a clock edge through any ICG, and every gated register would go
-untimed. The shift mode therefore times every chain link, and ``scan_en`` itself to
-the ICGs within the 10 ns cycle. The sign-off reads the same constraints.
+In ``spd_engine_shift.sdc`` ``scan_en`` is free, so the shift mode times it to the SE
+pin of every scan flop and ICG within the 10 ns cycle, and each flop's D and SI paths
+at that period. The sign-off reads the same constraints.
 
 Pins
 ====

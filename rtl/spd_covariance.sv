@@ -236,8 +236,9 @@ module spd_covariance #(
 
   // Slot reads and write-backs fall on cycles of opposite parity, so the single port
   // never sees two accesses in one cycle
+  // Not checked in scan shift, which loads arbitrary state
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (!rst && !scan_en) begin
       assert (32'(clear_valid) + 32'(write_valid_4) + 32'(read_valid_1) + 32'(read_valid) <= 1);
     end
   end

@@ -495,7 +495,7 @@ module spd_events #(
     end else if (output_take_response && response_beat == 2'd3) begin
       response_active_next = 1'b0;
     end
-    output_valid_next = rst_n & (output_load | (m_axis_tvalid & !m_axis_tready));
+    output_valid_next = rst_n & !rst & (output_load | (m_axis_tvalid & !m_axis_tready));
   end
 
   // Queue pointers
@@ -573,7 +573,8 @@ module spd_events #(
     m_axis_tlast <= output_last_next;
   end
 
-  // tvalid falls at the first edge that samples the rst_n pin low
+  // tvalid falls at the first edge that samples the rst_n pin low, and stays low while the
+  // reset register clears the queue and the response
   always_ff @(posedge clk) begin
     m_axis_tvalid <= output_valid_next;
   end

@@ -903,8 +903,9 @@ module spd_frontend #(
 
   // Flush steps never meet the next frame's first steps on one lane, and covariance flush
   // steps never meet the next covariance frame's steps
+  // Not checked in scan shift, which loads arbitrary state
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (!rst && !scan_en) begin
       assert (next_cov == ((cov_period != 8'd0) && (cov_count == cov_period - 8'd1)));
       for (int l = 0; l < LANES; l++) begin
         assert (32'(main_even_valid && 32'(main_even_channel) % LANES == l)

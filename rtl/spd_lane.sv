@@ -705,8 +705,9 @@ module spd_lane #(
 
   // A read and a write never meet on one bank, and lockout responses come in token order.
   // A disabled channel's entry keeps no row to compare.
+  // Not checked in scan shift, which loads arbitrary state
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (!rst && !scan_en) begin
       assert (!(bank_write[0] && bank_read[0]) && !(bank_write[1] && bank_read[1]));
       assert (!lock_valid || (queue_count != 4'd0 && (!head_enable || 8'(lock_channel >> ROW_SHIFT) == head_row)));
       assert (!(queue_count == 4'(QUEUE_DEPTH) && queue_push && !lock_valid));

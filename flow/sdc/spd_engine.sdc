@@ -64,35 +64,17 @@ if {$mode eq "func"} {
 }
 
 # Scan enable
-if {$in_flow} {
+if {$in_flow && $mode eq "func"} {
   # Flow runs only: scan_en is static in the functional mode and its paths are timed
   # in the shift mode at 10 ns, so its setup at the functional period is no real path.
   # Its hold paths stay, with those of the chains, for hold repair.
   set_false_path -setup -from [get_ports scan_en]
-} else {
-  if {$mode eq "func"} {
-    # Functional mode and capture: scan_en low
-    set_case_analysis 0 [get_ports scan_en]
-  } else {
-    # Shift: SE held at 1 on the scan flops, so that each takes SI. scan_en stays free at
-    # the ICGs, because OpenSTA passes no clock through an ICG whose SE is held at 1 and
-    # every gated register would go untimed. Spare flops keep their tied SE.
-    set scan_enables {}
-    foreach flop [get_cells -quiet -filter "ref_name =~ SDFH*" *] {
-      if {[string match spare_* [get_full_name $flop]]} {
-        continue
-      }
-      foreach pin [get_pins -of_objects $flop] {
-        if {[get_property $pin lib_pin_name] eq "SE"} {
-          lappend scan_enables $pin
-        }
-      }
-    }
-    if {[llength $scan_enables] > 0} {
-      set_case_analysis 1 $scan_enables
-    }
-  }
+} elseif {$mode eq "func"} {
+  # Functional mode and capture: scan_en low
+  set_case_analysis 0 [get_ports scan_en]
 }
+# Shift leaves scan_en free, so that it is timed to every SE pin of the scan flops and
+# the ICGs, and each flop's D and SI paths are both timed at the shift period.
 
 # Port budgets from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
