@@ -33,8 +33,8 @@ result of the last run named in the README.
      - After reset, frame 0 reads history and covariance rows that were never written.
        A channel disabled for some frames resumes from a row two frames old.
      - high
-     - Clear sequence writes zero to every history and covariance row (256 cycles,
-       ``s_axis_tready`` low). A history-valid bit per channel, cleared by reset and by
+     - Clear sequence writes zero to every history and covariance row, with
+       ``s_axis_tready`` low. A history-valid bit per channel, cleared by reset and by
        the channel's ``CH_EN`` bit rising, selects the initial row.
      - ``test=reset``, ``test=edges`` (disable and re-enable), gate-level simulation
        from four starts

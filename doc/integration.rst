@@ -213,13 +213,15 @@ Reset
 edge, like any input of the hub's budget (360 ps).
 
 #. At the first rising edge where ``rst_n`` is 0, ``s_axis_tready`` and
-   ``m_axis_tvalid`` fall. A beat whose handshake falls on that edge is discarded.
+   ``m_axis_tvalid`` fall. An ``s_axis`` beat whose handshake falls on that edge is
+   discarded. An ``m_axis`` beat whose handshake falls on that edge is delivered.
 #. While ``rst_n`` is 0, every frame, packet, queued event and response is discarded,
-   and every register returns to its reset value.
+   and every register returns to its reset value. A response cut by reset ends without
+   its ``tlast`` beat, and the receiver must drop it when the engine is reset.
 #. After ``rst_n`` rises, a clear sequence writes zero to every history and covariance
-   row in 256 cycles. ``s_axis_tready`` and ``m_axis_tvalid`` stay 0 throughout.
-#. ``s_axis_tready`` then rises. The first beat is accepted in the cycle after it
-   rises, like any other.
+   row. ``s_axis_tready`` and ``m_axis_tvalid`` stay 0 throughout.
+#. ``s_axis_tready`` then rises, at the edge given in the specification, section Reset,
+   and the first beat is accepted like any other.
 
 The coefficient rows keep their contents through a reset, and ``CH_EN`` resets to 0, so
 firmware writes the coefficients and then ``CH_EN`` before the first frame. The full

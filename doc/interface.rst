@@ -11,8 +11,8 @@ Normal operation
 
 Firmware configures the engine between frames. A typical start after reset:
 
-#. Wait for ``s_axis_tready`` (it rises 256 cycles after ``rst_n`` rises, once the clear
-   sequence has written every history and covariance row to zero).
+#. Wait for ``s_axis_tready`` (it rises once the clear sequence has written every history
+   and covariance row to zero, at the edge given in the specification, section Reset).
 #. Write the shifts, ``LOCKOUT`` and ``COV_N`` (register write packets).
 #. Write the coefficient row of every channel that will be enabled.
 #. Write ``CH_EN``.
@@ -23,9 +23,10 @@ frame, firmware sends covariance read packets, receives four beats for each, com
 whitening rows and writes them between two later frames.
 
 An ordinary frame takes 256 cycles and a covariance frame 512, because in a covariance
-frame ``s_axis_tready`` is high at most every other cycle. ``s_axis_tready`` also falls
-while the event queue could not take the events of the beats already accepted, which
-only happens while ``m_axis_tready`` is held low.
+frame ``s_axis_tready`` is high at most every other cycle, except that beat 1 can follow
+beat 0 in the next cycle when the frame follows an ordinary frame directly.
+``s_axis_tready`` also falls while the event queue could not take the events of the
+beats already accepted, which only happens while ``m_axis_tready`` is held low.
 
 Collisions
 ==========
@@ -70,6 +71,8 @@ Collisions
      - The beat at the first edge where ``rst_n`` is 0 is discarded. The hub must resend
        it after the clear sequence.
    * - ``rst_n`` falling while an event or response is waiting on ``m_axis``
-     - It is discarded. ``m_axis_tvalid`` falls at that edge.
+     - It is discarded. ``m_axis_tvalid`` falls at that edge. An ``m_axis`` beat whose
+       handshake falls on that edge is delivered. A response cut by reset ends without
+       its ``tlast`` beat, and the receiver must drop it when the engine is reset.
    * - malformed frames and packets
      - One outcome each, in the specification's section Malformed input.

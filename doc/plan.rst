@@ -121,51 +121,80 @@ Clocking
 ========
 
 There is one clock, ``clk``, with no generated clock and no clock mux. Every gated
-register group hangs on one ICG (``spd_clkgate``, the kit's ``ICGx1`` with its test
-enable on ``scan_en``). The synthesised netlist has 158 ICGs, and 10,842 of 10,851 flops
-(99.9%) are behind one. The memories' clock pins hang on the register tree, so that they
-balance with the flops.
+register group hangs on one leaf ICG (``spd_clkgate``, the kit's ``ICGx1`` with its test
+enable on ``scan_en``). A root clock gate, ``u_core_gate``, sits at the root of the tree
+and stops the clock of every register except 77 always-on flops while the engine has no
+work. Seven of these are ungated: the reset register ``rst``, ``phase``,
+``s_axis_tready``, ``m_axis_tvalid`` and the event unit's ``events_room``,
+``events_idle`` and ``resp_busy``. The other 70 are the input buffer's head and skid
+registers with their valid flags, behind the three leaf gates that hang on the ungated
+clock. The root gate's enable and its behaviour in scan are in the integration notes,
+section Root clock gate. The routed netlist has 172 ICGs, and 10,887 of its 10,958
+flops (99.35%, the 64 spare flops included) are behind one. The memories' clock pins
+hang on the register tree, so that they balance with the flops.
 
 The insertion delay from the ``clk`` pin to every sink, memory clock pins included, must
 be at most 350 ps at SS, since the probe hub and the decoder balance their trees to this
 block's. Port budgets count from the mean clock arrival at the registers.
 
-The tree is built at SS in three parts. An H-tree of BUFx24 buffers, on a rule of five
-times the minimum width on M5 and M6, takes the clock from the pin to the gates. The root
-drives four quadrant buffers, and these drive the 16 buffers that each feed 6 to 18
-gates. The flow estimates every clock wire at the minimum width's resistance (the mean
-of M5 and M6, 15.6 ohm/um), since the kit's extraction rules hold one width a layer and
-read the wide rule's wires at that resistance too. With a fifth of it, as the width would
-give, the tree stage of final-07 read the gates' clock pins 22 ps apart where extraction
-read 76 ps, and a root that drove all 16 leaf buffers looked faster than one with the
-quadrant level (run record final-08). Below each gate, one BUFx24 at the centre of the gate's cluster buffers drives
-them, so every gated register sees the same two levels under its gate. Cluster buffers
-more than 40 um from that centre hang on a second BUFx24 beside the first, since a long
-branch from a shared buffer is what set the latest registers in the first layouts. A
-cluster buffer (BUFx12, or BUFx24 where its registers reach more than 25 um) drives at
-most 30 registers within 40 um, from their centre. A memory's gate stands at the macro's
-clock pin. The nine ungated registers and the memories are then brought to the gated
-registers' mean latency by short buffer chains, BUFx2 for the registers since they
-switch at every load, BUFx12 for the memories. After routing, the ECO stage gives every
-cluster whose registers still arrive after 340 ps its own copy of the driver.
+The tree is built at SS. The ``clk`` pin drives one BUFx24 beside it, because the root
+gate's clock pin saw a 108 ps edge when the port drove it. That buffer drives two cells
+about 80 um away: the root gate (sized to ICGx2) and a BUFx4 beside it, which drives the
+always-on branch. The root gate drives the H-tree's root alone. The H-tree is made of
+BUFx24 buffers on a rule of five times the minimum width on M5 and M6. Its root drives
+four quadrant buffers, and these drive the 16 buffers that feed the 168 gates under the
+root gate. The flow estimates every clock wire at the minimum width's resistance (the
+mean of M5 and M6, 15.6 ohm/um), since the kit's extraction rules hold one width a layer
+and read the wide rule's wires at that resistance too. With a fifth of it, as the width
+would give, the tree stage of final-07 read the gates' clock pins 22 ps apart where
+extraction read 76 ps, and a root that drove all 16 of those buffers looked faster than
+one with the quadrant level (run record final-08).
 
-The sizes follow from the loads. The 16 leaf buffers of the H-tree each serve a sixteenth
-of the die, about 67 x 44 um, so no gate lies more than about 40 um from its buffer, and
-the 168 gates of the routed netlist give about ten to a buffer, 21 fF of ICG clock pins
-(2.13 fF each) plus their wires. A full cluster is 30 SDFH clock pins of 0.46 fF, 14 fF,
-and within 40 um of its centre it adds about 150 to 250 um of wire (a Steiner estimate)
-at the platform's 0.145 fF/um, so 35 to 50 fF in all. A BUFx12 gives 56 ps of transition
-at 46 fF at SS and 38 ps at TT, where the clock slew limit of 60 ps applies. A cluster
-that reaches beyond 25 um has about twice the wire, and a BUFx24 drives it (39 ps at 46
-fF, 68 ps at 92 fF). final-04 read 41.9 ps at the worst clock pin at TT. The balancing
-chains use BUFx2, about 20 ps a stage at SS with a 0.52 fF input, since these buffers
-switch every cycle whether or not the block is busy.
+Below each leaf gate (sized to ICGx5), one BUFx24 at the centre of the gate's cluster
+buffers drives them, so every gated register sees the same two levels under its gate.
+Cluster buffers more than 40 um from that centre hang on a second BUFx24 beside the
+first, since a long branch from a shared buffer is what set the latest registers in the
+first layouts. A cluster buffer (BUFx12, or BUFx24 where its registers reach more than
+25 um) drives at most 30 registers within 40 um, from their centre. A memory's gate
+stands at the macro's clock pin.
+
+Short buffer chains then bring the other sinks to the mean latency of the registers
+behind leaf gates. The nine registers without a leaf gate (the seven ungated flops, and
+the two lanes' ``coef_capture``, which hang on the root gate alone) take BUFx2 chains,
+and the memories BUFx12 chains. The three input-buffer gates take BUFx12 chains to the
+leaf gates' mean instead, so that their registers see the same tree below as every other
+gate's. A trial tree built with ``ALWAYS_ON_TRUNK=1`` shares one chain among the seven
+ungated flops, and the release does not use it.
+
+After routing, the ECO stage changes the tree in three ways:
+
+- A cluster whose clock pins see more than 55 ps of slew gives its far half to a copy of
+  its cluster buffer, placed at their centre. The limit of 60 ps applies at TT, where the
+  wire sets the edge much as at SS.
+- Cluster buffers whose registers arrive after 340 ps at SS move onto a copy of the gate
+  buffer that drives them, one copy for each such gate buffer, placed at the late
+  clusters' centre.
+- The H-tree buffers that feed the gates become BUFx16f, which spends about a third less
+  energy an edge than a BUFx24.
+
+The sizes follow from the loads. The 16 buffers that feed the gates each serve a
+sixteenth of the die, about 67 x 44 um, so no gate lies more than about 40 um from its
+buffer, and the 168 gates give about ten to a buffer, 21 fF of ICG clock pins (2.13 fF
+each) plus their wires. A full cluster is 30 SDFH clock pins of 0.46 fF, 14 fF, and within
+40 um of its centre it adds about 150 to 250 um of wire (a Steiner estimate) at the
+platform's 0.145 fF/um, so 35 to 50 fF in all. A BUFx12 gives 56 ps of transition at 46
+fF at SS and 38 ps at TT, where the clock slew limit of 60 ps applies. A cluster that
+reaches beyond 25 um has about twice the wire, and a BUFx24 drives it (39 ps at 46 fF, 68
+ps at 92 fF). The release reads 37.5 ps at the worst clock pin at TT. The registers'
+chains use BUFx2, about 20 ps a stage at SS with a 0.52 fF input, because the always-on
+ones switch every cycle whether or not the block is busy.
 
 Repair margins
 ==============
 
 The flow repairs each stage against limits a little tighter than sign-off's, by what
-the later stages took away in earlier runs:
+the later stages took away in earlier runs. Only the ECO's data slew is repaired at the
+limit itself.
 
 ====================================  ========  ==============================================
 margin                                value     reason
@@ -175,12 +204,21 @@ hold (``cts_repair``, global route)   15 ps     extraction took 10 ps from globa
                                                 in the extracted final database, at FF), and 5
                                                 ps stay for the parent's flat timing, which
                                                 reads hold inside a block a few ps worse
+setup (global route, ECO)             10 ps     extraction read 8 to 45 ps below global
+                                                route's slack (final-01, final-02), and a net
+                                                that the ECO routes again has only its
+                                                estimate until the ECO's own extraction
+hold (ECO)                            10 ps     the same estimate, and 4 to 6 ps for the
+                                                parent's flat timing
 slew and capacitance (global route)   10%       extraction read up to 8% above global route
                                                 (final-03: 346.7 ps on pins that global route
                                                 had put under 320 ps)
-data slew (ECO)                       300 ps    a net over it gets a buffer of about 1.5 times
-                                                the drive; routing took a 57-load net past
-                                                the 320 ps limit (final-08: 321.9 ps at FF)
+data slew (ECO)                       320 ps    only a net over the limit gets a driver of
+                                                about 1.5 times the drive (final-08: a 57-load
+                                                net at 321.9 ps at FF). A resized net is
+                                                routed again, and at a ceiling of 300 ps two
+                                                nets under the limit came out over it (341.5
+                                                and 326.4 ps).
 fanout (repair_design)                none      see below
 ====================================  ========  ==============================================
 

@@ -165,7 +165,7 @@ to 0. With ``COV_N`` = 1 every frame is a covariance frame; with ``COV_N`` = 4, 
 In a covariance frame each enabled channel c updates its eight 32-bit signed terms
 C(c, c+k), k = 0..7, from raw samples::
 
-    P     = (s[c] * s[c+k]) << 8                          (31-bit signed)
+    P     = (s[c] * s[c+k]) << 8                          (32-bit signed)
     C'    = C + ((P - C) >> CSHIFT)                       (arithmetic shift)
 
 C' lies between C and P, so it stays within [-2^30, 2^30] and needs no saturation.
@@ -261,10 +261,10 @@ Flow control and ordering
 
 - A configuration header waits in the two-entry input buffer until the engine is idle:
   every sample beat accepted before it has been processed, every history and covariance
-  write-back has been done, the event queue is empty and no covariance response is
-  waiting or being sent. The buffer takes the header and one more beat, then
-  ``s_axis_tready`` falls until the header is executed. Payload beats after an executed
-  header are not held. Sample beats are never held for this rule.
+  write-back has been done, the event queue is empty and no event waits on ``m_axis``,
+  and no covariance response is waiting or being sent. The buffer takes the header and
+  one more beat, then ``s_axis_tready`` falls until the header is executed. Payload beats
+  after an executed header are not held. Sample beats are never held for this rule.
 - The first beat of a frame waits in the same way while a covariance read has been
   executed but its row has not yet been copied into the response buffer. The response's
   first beat is offered on ``m_axis`` in the cycle after that copy. Until then ``s_axis``
@@ -272,12 +272,15 @@ Flow control and ordering
   or one when the next frame is a covariance frame. With a frame sent right behind a
   read, for example, its beat 2 (beat 1 of a covariance frame) is accepted at the
   earliest in the cycle in which the response's first beat is offered.
-- In a covariance frame, sample beats are accepted at most every other cycle, so a
-  covariance frame takes 512 cycles. An ordinary frame takes 256 cycles, back to back.
+- In a covariance frame, sample beats are accepted at most every other cycle, except
+  that beat 1 can follow beat 0 in the next cycle when the frame follows an ordinary
+  frame directly. A covariance frame takes 512 cycles and an ordinary frame 256 cycles,
+  back to back.
 - Sample beats are held while the event queue's free entries are fewer than the events
   that the beats already accepted can still produce. So the event queue never overflows,
   whatever ``m_axis_tready`` does.
-- After reset, ``s_axis_tready`` stays 0 until the clear sequence has ended (256 cycles).
+- After reset, ``s_axis_tready`` stays 0 until the clear sequence has ended (section
+  Reset).
 
 Malformed input
 ===============
@@ -288,8 +291,14 @@ Each case has one outcome:
 input                                         outcome
 ============================================  ==============================================
 ``tlast`` on sample beat k < 255 (short)      the frame ends, and beats k+1 .. 255 are
-                                              taken as zero samples, generated inside with
-                                              ``s_axis_tready`` = 0
+                                              taken as zero samples. The buffer can take
+                                              one more beat in the cycle after beat k.
+                                              Then ``s_axis_tready`` is 0 while beats
+                                              k+1 .. 255 are generated, one a cycle (every
+                                              other cycle in a covariance frame) while the
+                                              event queue has room, and the latency bound
+                                              counts from the cycle of the zero beat that
+                                              completes the event.
 beat 255 without ``tlast`` (long)             the frame ends at beat 255, and later beats
                                               are accepted and dropped up to and including
                                               the next beat with ``tlast``
@@ -310,17 +319,20 @@ Reset
 The block has one clock domain, so a reset always resets the whole block.
 
 - ``rst_n`` is sampled on every rising edge. At the first edge where it is 0,
-  ``s_axis_tready`` and ``m_axis_tvalid`` go to 0. A beat whose handshake falls on that
-  edge is discarded. The hub must treat it as not delivered.
-- While ``rst_n`` is 0 and for the 256 cycles of the clear sequence after it rises,
-  ``s_axis_tready`` is 0 and ``m_axis_tvalid`` is 0.
+  ``s_axis_tready`` and ``m_axis_tvalid`` go to 0. An ``s_axis`` beat whose handshake
+  falls on that edge is discarded, and the hub must treat it as not delivered. An
+  ``m_axis`` beat whose handshake falls on that edge is delivered.
+- While ``rst_n`` is 0 and through the clear sequence after it rises, ``s_axis_tready``
+  is 0 and ``m_axis_tvalid`` is 0. ``s_axis_tready`` is first 1 at the 258th rising edge
+  with ``rst_n`` at 1, and a beat offered at that edge is accepted like any other.
 - Reset discards every frame, packet, queued event and response in progress. A
-  coefficient write cut off by reset leaves the old row. Reset returns every register to
-  its reset value, sets the frame number and the covariance counter K
-  to 0, and marks every channel's history invalid. The clear sequence writes 0 to every
-  covariance row and every history row. Coefficient rows keep their contents.
-- The first beat after the clear sequence is accepted in the cycle after
-  ``s_axis_tready`` rises, like any other.
+  coefficient write whose last beat is accepted before the first edge with ``rst_n`` at
+  0 is written, and one cut off by reset leaves the old row. A response cut by reset
+  ends without its ``tlast`` beat. The receiver must drop it when the engine is reset.
+- Reset returns every register to its reset value, sets the frame number and the
+  covariance counter K to 0, and marks every channel's history invalid. The clear
+  sequence writes 0 to every covariance row and every history row. Coefficient rows keep
+  their contents.
 
 Timing
 ======
@@ -356,10 +368,11 @@ Idle power must be at most 15% of full-load power, quarter-load power at most 40
 Pipeline
 ========
 
-This section gives the cycle schedule of the implementation. It is not needed to match
-the model, since the ports show only the order of the output beats and the timing
-figures above. Cycle A is the cycle of the s_axis handshake of a sample beat, and the
-beat is a step in cycle W = A+1. Step b gives the lanes channels 2b-2 and 2b-3, whose
+This section gives the cycle schedule of the implementation, which is not needed to
+match the model. The rules of sections Flow control and ordering and Malformed input hold
+at the ports, and beyond them the ports show only the order of the output beats and the
+timing figures above. Cycle A is the cycle of the s_axis handshake of a sample beat, and
+the beat is a step in cycle W = A+1. Step b gives the lanes channels 2b-2 and 2b-3, whose
 whitening windows (sites c-4 .. c+3) are complete with beat b, and in a covariance frame
 channels 2b-6 and 2b-7, whose covariance windows (samples c .. c+7) are complete. Channel
 c is processed by lane c mod ``LANES``. A lane takes one channel a cycle and never stalls.
@@ -439,8 +452,12 @@ Covariance schedule
 -------------------
 
 In a covariance frame ``s_axis_tready`` rises only in every other cycle and only with the
-input buffer empty, so every step falls on cycles of one parity. The frame takes that
-parity from its first beat, unless COV accesses of the frame before are still in flight.
+input buffer empty, so sample beats are accepted at most every other cycle, except that
+beat 1 can follow beat 0 in the next cycle when the frame follows an ordinary frame
+directly. ``s_axis_tready`` is then still high from the ordinary frame, whose beat 255
+is in the buffer, and beat 1 waits there for the next step of the frame's parity. Every
+step falls on cycles of one parity. The frame takes that parity from its first beat,
+unless COV accesses of the frame before are still in flight.
 
 =====  ======================================================================
 cycle  work on the covariance slot of step W

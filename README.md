@@ -120,7 +120,7 @@ Function figures are from the RTL at HEAD (unchanged since d3eb184 but for comme
 Mutants 0, 6 and 14 survive in the sign-off, and no port signal differs in any cycle of
 any of its runs for any of them. Mutant 0 sets the reset value of lane 1's copy of
 `WSHIFT` to 8: the copy reloads from the front end's register in the cycle after reset,
-and the clear sequence keeps the input closed for 256 cycles after that. Mutant 14 (lane 0
+and the clear sequence keeps the input closed well past that. Mutant 14 (lane 0
 token enable stuck at 1) writes history rows of disabled channels that are never read.
 Mutant 6 drops the lanes' activity from the root gate's enable; the front end's busy flags
 keep the gate open in every frame of the benches. The lane monitors
