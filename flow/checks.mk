@@ -6,7 +6,7 @@ CHECK_OPENROAD = openroad -exit -no_init -threads $(CHECK_THREADS)
 # Checks' own temporary files
 CHECK_TMP := $(CURDIR)/build/checks/tmp
 CHECK_TARGETS := check-four-state check-lanes4 check-gating check-vt check-power check-insertion check-scan \
-  check-capture
+  check-capture check-shift
 $(CHECK_TARGETS): export TMPDIR := $(CHECK_TMP)
 $(CHECK_TMP):
 	mkdir -p $@
@@ -31,6 +31,10 @@ check-four-state: | $(CHECK_TMP)
 # Bench regression at LANES = 4
 check-lanes4: | $(CHECK_TMP)
 	env CHECK_THREADS=$(CHECK_THREADS) scripts/lanes4.sh
+
+# RTL assertions in scan shift, LANES 2 and 4
+check-shift: | $(CHECK_TMP)
+	env CHECK_THREADS=$(CHECK_THREADS) scripts/scan_shift.sh
 
 # Gated flop share
 check-gating: | $(CHECK_TMP)

@@ -1,6 +1,12 @@
 `timescale 1ns/1ps
 
 // Clock gate assertions for RTL simulation
+
+// Bench top with the free-running clk, rst_n and cycle
+`ifndef SPD_BENCH
+`define SPD_BENCH spd_engine_tb
+`endif
+
 package spd_engine_gate_totals;
   int     instances = 0;
   int     gates_stopped = 0;
@@ -28,7 +34,7 @@ module spd_engine_gate_monitor (
   end
 
   // Checks just after each edge of the bench clock
-  always @(posedge spd_engine_tb.clk) begin
+  always @(posedge `SPD_BENCH.clk) begin
 
     // Take the enable as it stood before the edge. While the input clock is stopped low,
     // the ICG latch stays open and already shows the next cycle's enable.
@@ -41,7 +47,7 @@ module spd_engine_gate_monitor (
       if (asked) begin
         if (gated_clk !== 1'b1) begin
           $fatal(1, "cycle %0d: enable or scan_en asked for a clock edge, but gated_clk stayed %b with the input clock at %b",
-                 spd_engine_tb.cycle, gated_clk, clk);
+                 `SPD_BENCH.cycle, gated_clk, clk);
         end
         edges++;
       end
@@ -55,7 +61,7 @@ module spd_engine_gate_monitor (
     end
 
     // Registers hold power-up values until the first reset has reached them
-    if (spd_engine_tb.rst_n === 1'b0) begin
+    if (`SPD_BENCH.rst_n === 1'b0) begin
       armed = 1'b1;
     end
   end
