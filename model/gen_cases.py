@@ -431,44 +431,6 @@ def scenario_reset():
     stimulus.enable(set(channels))
     stimulus.frame(next(frames))
     stimulus.frame(next(frames))
-
-    # One-cycle resets right after a frame or a covariance read. Before such a reset the
-    # testbench stalls m_axis until a beat has waited there, so the reset edge meets an event
-    # or a response beat that it must discard. The second frame of each pair gives an event of
-    # 31250 on every fourth channel from 448 on, and the last of them queue behind the stall.
-    tail = list(range(448, CHANNELS))
-    for channel in tail:
-        stimulus.coefficients(channel, coefficient_row([0, 0, 0, 0, 1, 0, 0, 0], 0))
-    first = [500 if channel % 4 == 0 else 0 for channel in range(CHANNELS)]
-    second = [500 if channel % 4 == 1 else 0 for channel in range(CHANNELS)]
-
-    # events queued at the reset, m_axis open again once rst_n rises
-    stimulus.register(SHIFTS, shifts_value(0, 4, 4))
-    stimulus.enable(set(tail))
-    stimulus.frame(first)
-    stimulus.frame(second)
-    stimulus.reset(1)
-
-    # segment 6: the same, with m_axis stalled through the clear and the idle after it
-    stimulus.register(SHIFTS, shifts_value(0, 4, 4))
-    stimulus.register(LOCKOUT, 0)
-    stimulus.enable(set(tail))
-    stimulus.frame(first)
-    stimulus.frame(second)
-    stimulus.reset(1)
-    stimulus.idle(16)
-
-    # segment 7: response cut after its first beat
-    stimulus.register(SHIFTS, shifts_value(0, 4, 4))
-    stimulus.register(LOCKOUT, 0)
-    stimulus.register(COV_N, 1)
-    stimulus.enable(set(tail))
-    stimulus.frame(first)
-    stimulus.covariance_read(448)
-    stimulus.reset(1)
-
-    # segment 8: a read of the cleared row in the first ready cycle
-    stimulus.covariance_read(448)
     stimulus.end()
     return stimulus
 

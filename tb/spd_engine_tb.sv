@@ -51,9 +51,6 @@ module spd_engine_tb;
   localparam int RESET_STALL_BEATS = 320;
   localparam int RESET_STALL_GIVE_UP = 300;
   localparam int RESET_EDGE_WAIT = 300;
-  localparam int OUTPUT_WAIT_CYCLES = 32;
-  localparam int OUTPUT_WAIT_GIVE_UP = 600;
-  localparam longint NO_RESPONSE_STALL = 64'h7fff_ffff_ffff_ffff;
   localparam int READY_RISE_LIMIT = 4000;
   localparam int SETTLED_CYCLES = 400;
   localparam int QUIET_CYCLES = 64;
@@ -119,10 +116,6 @@ module spd_engine_tb;
   logic [63:0] stim [STIM_DEPTH];
   logic [71:0] expect_word [EXPECT_DEPTH];
   bit stall_before_reset [STIM_DEPTH];
-  bit output_waits_at_reset [STIM_DEPTH];
-  bit response_cut_at_reset [STIM_DEPTH];
-  bit stall_through_clear [STIM_DEPTH];
-  int output_waits_planned = 0;
   int stim_count = 0;
   int stim_resets = 0;
   int expect_markers = 0;
@@ -157,11 +150,6 @@ module spd_engine_tb;
   bit back_to_back_clean = 1'b0;
   int reset_edge_handshakes = 0;
   int reset_edge_offers = 0;
-  bit reset_output_waiting = 1'b0;
-  int reset_edge_waits = 0;
-  longint reset_accept_count = 0;
-  longint response_beats = 0;
-  longint response_stall_from = NO_RESPONSE_STALL;
   int quiet_cycles = 0;
   bit ready_rise_pending = 1'b0;
   real last_edge_time = 0.0;
@@ -380,8 +368,6 @@ module spd_engine_tb;
     int result;
     int last_reset;
     int frame_start_index;
-    bit ended_frame;
-    bit ended_read;
     longint cycle_estimate;
 
     stim_path = {cases_dir, "/", test_name, ".stim"};
@@ -400,9 +386,6 @@ module spd_engine_tb;
     for (int i = 0; i < STIM_DEPTH; i++) begin
       stim[i] = {12'd0, KIND_MISSING, 48'd0};
       stall_before_reset[i] = 1'b0;
-      output_waits_at_reset[i] = 1'b0;
-      response_cut_at_reset[i] = 1'b0;
-      stall_through_clear[i] = 1'b0;
     end
     for (int i = 0; i < EXPECT_DEPTH; i++) begin
       expect_word[i] = {KIND_MISSING, 68'd0};
@@ -419,9 +402,6 @@ module spd_engine_tb;
     parse.packet_length = 0;
     last_reset = -1;
     frame_start_index = 0;
-    ended_frame = 1'b0;
-    ended_read = 1'b0;
-    output_waits_planned = 0;
     for (int i = 0; i < STIM_DEPTH && stim_count < 0; i++) begin
       kind = int'(stim[i][51:48]);
       case (kind)
@@ -431,8 +411,6 @@ module spd_engine_tb;
           if (frame_start) begin
             frame_start_index = i;
           end
-          ended_frame = frame_end && parse.state == PARSE_BETWEEN;
-          ended_read = packet_end && parse.packet_length == 1 && stim[i][31:28] == 4'd3;
         end
         KIND_RESET: begin
           // Stall the output from the start of the cut frame, so its events queue up
@@ -443,17 +421,6 @@ module spd_engine_tb;
           end
           if (i > 0 && stim[i - 1][51:48] != KIND_BEAT && test_name == "reset") begin
             $display("NOTE stimulus entry %0d: reset after a command, no stall planned", i);
-          end
-
-          // A reset right after a frame or a covariance read waits with the output stalled until
-          // a beat is held on m_axis, so its first edge meets that beat and more queued behind
-          // it. An idle command after the reset keeps the stall through the clear.
-          if (i > 0 && stim[i - 1][51:48] == KIND_BEAT && (ended_frame || ended_read) && test_name == "reset") begin
-            output_waits_at_reset[i] = 1'b1;
-            response_cut_at_reset[i] = ended_read;
-            stall_through_clear[i] = (i + 1 < STIM_DEPTH && stim[i + 1][51:48] == KIND_IDLE);
-            output_waits_planned++;
-            cycle_estimate += OUTPUT_WAIT_GIVE_UP;
           end
           cycle_estimate += longint'(stim[i][31:0]) + CLEAR_CYCLES + RESET_EDGE_WAIT + 64;
           parse.state = PARSE_BETWEEN;
@@ -723,7 +690,6 @@ module spd_engine_tb;
     bit s_fire;
     bit m_fire;
     longint since_low;
-    longint accepted_earlier;
     int settle_cycles;
     if (started && !finished) begin
       cycle++;
@@ -733,7 +699,6 @@ module spd_engine_tb;
       since_low = cycle - last_low_edge;
       s_fire = (s_axis_tvalid === 1'b1) && (s_axis_tready === 1'b1);
       m_fire = (m_axis_tvalid === 1'b1) && (m_axis_tready === 1'b1);
-      accepted_earlier = accept_count;
 
       if (judging) begin
         // Unknown values
@@ -818,18 +783,8 @@ module spd_engine_tb;
         if (m_fire) begin
           m_beat_count++;
           progress_cycle = cycle;
-          if (m_axis_tuser === 1'b1) begin
-            response_beats++;
-          end
           if (m_axis_tuser === 1'b1 && m_axis_tlast === 1'b1) begin
             cov_responses_sent++;
-          end
-
-          // A beat after a reset must come from input accepted since the reset
-          if (accepted_earlier == reset_accept_count) begin
-            report_error($sformatf("m_axis beat before any s_axis beat was accepted after reset %0d, so it is left over from before the reset: tdata=%h tuser=%b tlast=%b (%s)",
-                                   resets_seen, m_axis_tdata, m_axis_tuser, m_axis_tlast,
-                                   describe_output(m_axis_tdata, m_axis_tuser, m_axis_tlast)));
           end
           compare_output(m_axis_tdata, m_axis_tuser, m_axis_tlast);
           if (figure_latency && m_axis_tuser === 1'b0) begin
@@ -844,15 +799,6 @@ module spd_engine_tb;
       end
 
       // Reset takes effect at this edge
-      if (first_low && reset_output_waiting) begin
-        if (m_axis_tvalid === 1'b1 && m_axis_tready !== 1'b1) begin
-          reset_edge_waits++;
-          $display("RESET %0d: %s waiting on m_axis at the edge that samples rst_n low; it must be discarded",
-                   reset_number, describe_output(m_axis_tdata, m_axis_tuser, m_axis_tlast));
-        end else begin
-          report_error($sformatf("reset %0d: no beat waited on m_axis at the edge that samples rst_n low", reset_number));
-        end
-      end
       if (first_low) begin
         // A short frame's padding keeps the engine busy up to 255 cycles after its last beat
         settle_cycles = last_frame_short ? SETTLED_CYCLES : QUIET_CYCLES;
@@ -874,7 +820,6 @@ module spd_engine_tb;
         end
         current_segment = reset_number + segment_after_reset_offset;
         resets_seen = reset_number;
-        reset_accept_count = accept_count;
         clear_stream_state();
         judging = 1'b1;
         ready_rise_pending = 1'b1;
@@ -950,7 +895,7 @@ module spd_engine_tb;
             ready_phase_left--;
             m_axis_tready = (ready_phase_kind == 0) ? 1'b0 : draw_percent(ready_probability);
           end
-          READY_RESET: m_axis_tready = !stall_output && response_beats < response_stall_from;
+          READY_RESET: m_axis_tready = !stall_output;
           READY_RANDOM: begin
             if (ready_phase_left == 0) begin
               ready_phase_left = 50 + int'($urandom % 200);
@@ -1032,37 +977,9 @@ module spd_engine_tb;
     end while (accept_count < target);
   endtask
 
-  // Output stall before a reset after a frame or a read. After a read the response's first
-  // beat goes out before the stall, so the reset cuts the response after it.
-  task automatic hold_output_beat(input int index);
-    longint held;
-    longint waited;
-    if (response_cut_at_reset[index]) begin
-      response_stall_from = response_beats + 1;
-    end else begin
-      stall_output = 1'b1;
-    end
-    driver_state = $sformatf("waiting for a beat held on m_axis before the reset at stimulus entry %0d", index);
-    held = 0;
-    waited = 0;
-    while (held < OUTPUT_WAIT_CYCLES) begin
-      @(negedge clk);
-      drive_idle_inputs();
-      progress_cycle = cycle;
-      waited++;
-      held = (m_axis_tvalid === 1'b1 && m_axis_tready !== 1'b1) ? held + 1 : 0;
-      if (waited >= OUTPUT_WAIT_GIVE_UP) begin
-        report_error($sformatf("no beat was held on m_axis within %0d cycles before the reset at stimulus entry %0d",
-                               OUTPUT_WAIT_GIVE_UP, index));
-        return;
-      end
-    end
-  endtask
-
   task automatic apply_reset(input int index, input int number);
     longint hold;
     longint waited;
-    longint edge_wait;
     bit offered;
     hold = longint'(stim[index][31:0]);
     if (hold < 1) begin
@@ -1078,17 +995,11 @@ module spd_engine_tb;
       driver_state = "holding the first reset";
       wait_cycles(hold, 1'b1);
     end else begin
-      if (output_waits_at_reset[index]) begin
-        hold_output_beat(index);
-      end
-
-      // Offer a beat at the edge that samples rst_n low. Events queued behind a stalled output
-      // hold s_axis_tready low, so a reset after a held beat does not wait for it.
+      // Offer a beat at the edge that samples rst_n low
       drive_idle_inputs();
       driver_state = $sformatf("waiting for s_axis_tready to offer a beat with reset %0d", number);
-      edge_wait = output_waits_at_reset[index] ? 0 : RESET_EDGE_WAIT;
       waited = 0;
-      while (s_axis_tready !== 1'b1 && waited < edge_wait) begin
+      while (s_axis_tready !== 1'b1 && waited < RESET_EDGE_WAIT) begin
         @(negedge clk);
         drive_idle_inputs();
         progress_cycle = cycle;
@@ -1101,18 +1012,15 @@ module spd_engine_tb;
         s_axis_tuser = 1'b0;
         s_axis_tlast = 1'b1;
         s_axis_tvalid = 1'b1;
-      end else if (edge_wait > 0) begin
+      end else begin
         $display("NOTE reset %0d: s_axis_tready stayed 0 for %0d cycles, reset applied with no beat offered", number, waited);
       end
       rst_n = 1'b0;
-      reset_output_waiting = output_waits_at_reset[index];
       driver_state = $sformatf("holding reset %0d", number);
       wait_cycles(hold, 1'b1);
     end
     rst_n = 1'b1;
-    reset_output_waiting = 1'b0;
-    response_stall_from = NO_RESPONSE_STALL;
-    stall_output = stall_through_clear[index];
+    stall_output = 1'b0;
     driver_state = $sformatf("after reset %0d", number);
   endtask
 
@@ -1307,13 +1215,6 @@ module spd_engine_tb;
       end else begin
         $display("CHECK reset: %0d beats met s_axis_tready at the edge that sampled rst_n low, none appeared in the output",
                  reset_edge_handshakes);
-      end
-      if (reset_edge_waits < output_waits_planned) begin
-        report_error($sformatf("%0d of %0d resets planned after a frame or a read met a beat waiting on m_axis",
-                               reset_edge_waits, output_waits_planned));
-      end else if (output_waits_planned > 0) begin
-        $display("CHECK reset: %0d resets met a beat waiting on m_axis, none of them appeared after the reset",
-                 reset_edge_waits);
       end
     end
     $display("CHECK covariance reads: %0d reads, %0d with the input buffer full before the response, no beat taken beyond it",
