@@ -43,10 +43,11 @@ ci_flow=$!
 step model_tests python3 -m pytest -q model
 step cases_current python3 model/gen_cases.py --check
 step signoff_function verdict_ok "$out/signoff_function.txt" \
-  signoff run signoff/spd_engine.toml -j 6 --only lock,design,bench,mutants --out build/ci/signoff_function
+  signoff run signoff/spd_engine.toml -j 6 --only lock,design,bench,mutants,coverage --out build/ci/signoff_function
 step bench_monitors env BENCH_OUT=build/ci/bench BENCH_THREADS=4 scripts/run_bench.sh
 step four_state make check-four-state
 step lanes4_bench make check-lanes4
+step shift_assertions make check-shift
 step root_gate_proof make prove
 
 echo "=== flow_to_placement: make ci-flow (started with the first step)"
