@@ -6,7 +6,7 @@ CHECK_OPENROAD = openroad -exit -no_init -threads $(CHECK_THREADS)
 # Checks' own temporary files
 CHECK_TMP := $(CURDIR)/build/checks/tmp
 CHECK_TARGETS := check-four-state check-lanes4 check-gating check-vt check-power check-insertion check-scan \
-  check-capture check-shift
+  check-capture check-shift check-reset
 $(CHECK_TARGETS): export TMPDIR := $(CHECK_TMP)
 $(CHECK_TMP):
 	mkdir -p $@
@@ -35,6 +35,10 @@ check-lanes4: | $(CHECK_TMP)
 # RTL assertions in scan shift, LANES 2 and 4
 check-shift: | $(CHECK_TMP)
 	env CHECK_THREADS=$(CHECK_THREADS) scripts/scan_shift.sh
+
+# m_axis through a one-cycle reset, LANES 2 and 4
+check-reset: | $(CHECK_TMP)
+	env CHECK_THREADS=$(CHECK_THREADS) scripts/reset_output.sh
 
 # Gated flop share
 check-gating: | $(CHECK_TMP)

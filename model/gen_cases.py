@@ -801,6 +801,19 @@ def gate_reset():
     stimulus.enable(set(channels))
     for _ in range(3):
         stimulus.frame(next(frames))
+
+    # One-cycle reset in mid-frame right behind a full frame. The testbench stalls m_axis from
+    # the cut frame's first beat, so the cut frame's events are still waiting at the reset edge
+    # and must not leave during the clear.
+    full = next(frames)
+    cut = next(frames)
+    stimulus.frame(full)
+    stimulus.frame(cut, last_beat=120, tlast=False)
+    stimulus.reset(1)
+    stimulus.register(LOCKOUT, 0)
+    stimulus.enable(set(channels))
+    stimulus.frame(full)
+    stimulus.frame(cut)
     stimulus.end()
     return stimulus
 

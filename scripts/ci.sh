@@ -48,6 +48,7 @@ step bench_monitors env BENCH_OUT=build/ci/bench BENCH_THREADS=4 scripts/run_ben
 step four_state make check-four-state
 step lanes4_bench make check-lanes4
 step shift_assertions make check-shift
+step reset_output make check-reset
 step root_gate_proof make prove
 
 echo "=== flow_to_placement: make ci-flow (started with the first step)"
