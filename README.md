@@ -186,8 +186,8 @@ Python 3 with NumPy, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_H
 the content of its inputs changes.
 
 CI (`.ci/run` on a clean clone with an empty HOME) passed all 14 steps in 1,341 s (22.4
-min) of wall time at commit 1ffb979, beside a layout run; the landing's CI took 3,102 s
-at 9995ca0. Its aim is 20 minutes, so it stays a listed miss (`signoff/pending`). The
+min) of wall time at commit 1ffb979, beside a layout run; the previous landing's CI took 3,102 s
+at bf00c75. Its aim is 20 minutes, so it stays a listed miss (`signoff/pending`). The
 flow to global placement sets the time (synthesis 122 s, global placement 949 s at 8
 threads); the function steps, coverage included, end beside it in under ten minutes.
 
