@@ -21,13 +21,23 @@ PASS (28 checks)** (final-16). Idle standard-cell power is 0.503 mW on its windo
 half of release 1.0's 1.178 mW. The clock tree still misses its targets at the final
 stage, before the ECO (Open).
 
+**HEAD** mends three faults of release 1.1: a one-cycle reset could let an event or a
+response beat waiting on `m_axis` out during the clear (RTL 8d7c6f9, `make check-reset`),
+the RTL assertions fired in scan shift (`make check-shift`), and the shift mode held the
+scan flops' SE pins by case analysis, so `scan_en` was timed to them nowhere. HEAD's
+layout, final-18 (`runs/final-18.rst`), misses timing: setup -10.2 ps at SS, hold -18.5
+ps at FF and a latest clock arrival of 388.0 ps at SS after the ECO. HEAD therefore has
+no signed-off layout, and the figures below are release 1.1's unless a row names
+final-18.
+
 **RTL freeze.** The outline was frozen at commit `33506a6` (13,595 um2 of standard cells
 and 11,204 um2 of memories at 54%, core 263.25 x 175.50 um, die 266.49 x 177.66 um) and is
 now fixed in the floorplan's settings. Later RTL changes, each with its report as the
 reason: commit 5c19a21 (final-04's worst path, `runs/final-04-paths.txt`), 73f7cfc
-(quarter load, `runs/power-02.rst`) and d3eb184 (the root clock gate, idle power in
-`runs/release-1.1.rst`). The RTL synthesises to 113,800 cells and fills 53.77% of the
-frozen outline at the floorplan (final-14).
+(quarter load, `runs/power-02.rst`), d3eb184 (the root clock gate, idle power in
+`runs/release-1.1.rst`) and 8d7c6f9 (`m_axis_tvalid` through a one-cycle reset, the
+reset bench). Release 1.1's RTL synthesises to 113,800 cells and fills 53.77% of the
+frozen outline at the floorplan (final-14); HEAD's synthesises to 113,401 (final-18).
 
 ## Targets and results
 
@@ -38,7 +48,7 @@ Figures are final-14's unless a column names another run. Release 1.0's figures
 |---|---|---|---|---|
 | setup at SS, 0.63 V, 100 C | WNS >= 0 at 909 ps | +9.9 ps, lane 1 `read_valid_1` to a front-end ICG enable | sign-off `slack` | closed |
 | hold at FF | WNS >= 0 | +2.5 ps, scan link `history[30]` to `history[19]` of lane 0 (SI pin) | sign-off `slack` | closed |
-| setup and hold, scan shift | WNS >= 0 at 10 ns | setup +4,161.8 ps (`scan_en` to an ICG's SE); hold +23.8 ps at SS, +2.5 ps at FF | sign-off `slack`, every chain link timed | closed |
+| setup and hold, scan shift | WNS >= 0 at 10 ns | final-18, `scan_en` free: `scan_en` to the 11,066 SE pins (scan flops and ICGs) setup +3,957.2 ps at SS, hold +44.3 ps at FF; chain links (SI) hold +10.9 ps at FF; the functional D paths, now timed in shift too, hold -18.5 ps at FF. Release 1.1 held the scan flops' SE at 1, so only the ICGs' SE were timed (+4,161.8 ps) | sign-off `slack` of final-18 | open |
 | clock uncertainty, derates | 27 ps setup, 8 ps hold, 5% OCV | in `flow/sdc/spd_engine.sdc`; sign-off `sdc` passes | sign-off | closed |
 | port budgets and port skew | 360 ps west, 430 ps east; skew at most 45.5 ps | output setup and hold pass; port skew 36.3 ps at SS | sign-off `clocks` | closed |
 | clock insertion delay, hand-off database | <= 350 ps at SS | mean 300.3 ps, latest 334.9 ps; at FF 191.7 / 217.4 ps | `make check-insertion` on the recovery's SPEF | closed |
@@ -111,6 +121,7 @@ Function figures are from the RTL at HEAD (8d7c6f9) unless a row names a run.
 | root gate enable covers every register update | proved for `LANES` = 2 and 4 (abc pdr); a 262-cycle counterexample with the lanes' term removed | `make prove` |
 | scan shift with random inputs, RTL assertions and monitors on | 16 of 16 runs quiet (`LANES` = 2 and 4, seeds 1 to 8); every `LANES` = 4 run fails with the RTL before 8d7c6f9 | `make check-shift` |
 | one-cycle reset with a beat waiting on `m_axis` | 12 of 12 runs (cases a to d, `LANES` = 2 and 4, seeds 1 to 6); cases a, b and c each fail with the RTL before 8d7c6f9, the two-cycle control d passes; the gate cases' `+test=reset` run fails before 8d7c6f9 as well | `make check-reset`, `scripts/run_bench.sh reset` with `BENCH_CASES=tests/cases/gate` |
+| equivalence and gate simulation, final-18 (HEAD's RTL) | equiv 6 of 6, rtl 7 of 7, gatesim 24 of 24 | sign-off of final-18 (`runs/final-18-signoff.txt`) |
 | four-state reset simulation (Icarus) | no unknown control output in 2,892 cycles | `make check-four-state` |
 | bench at `LANES` = 4, with the monitors | 16 of 16 runs pass | `make check-lanes4` |
 | gate simulation, synthesised and hand-off netlists of final-14 | 24 of 24 runs pass (12 on each netlist, four starts each) | sign-off `gatesim` of final-14 |
@@ -192,6 +203,27 @@ flow to global placement sets the time (synthesis 122 s, global placement 949 s 
 threads); the function steps, coverage included, end beside it in under ten minutes.
 
 ## Open
+
+Items open at HEAD:
+
+- HEAD's layout, final-18 from RTL 8d7c6f9 (`runs/final-18.rst`), misses timing after
+  its ECO and recovery: setup -10.2 ps at SS (14 endpoints) and hold -18.5 ps at FF (13
+  endpoints, in the functional and the shift mode), both on lane 0's window registers.
+  Its whole sign-off fails `slack` and `record`, and its other 26 checks pass
+  (`runs/final-18-signoff.txt`). The ECO gave three
+  late window clusters a copy of their gate buffer 48.4 um from the gate, which took
+  them from 346 to 383 ps. Its tree is also later than release 1.1's before any ECO
+  (latest 392.0 ps at SS, lane 1's stage 1 clusters and the front end's payload
+  clusters), and the hand-off database's latest arrival is 388.0 ps against 350 ps.
+  Until a layout of HEAD passes, release 1.1 is the signed-off database, and it has the
+  three faults mended at HEAD: a one-cycle reset can let a waiting `m_axis` beat out in
+  the clear, its RTL assertions fire in scan shift, and its shift mode does not time
+  `scan_en` to the scan flops' SE pins.
+- CI takes 1,341 s against its 20-minute aim (above, and `signoff/pending`).
+- The scan shift bench clocks the RTL's registers with `scan_en` at 1 and random inputs;
+  the RTL has no chains, so it does not load arbitrary chain contents.
+- The reset bench's cases always meet the same waiting event (channel 488) and never an
+  `m_axis` handshake at the reset edge itself, which must be delivered.
 
 Items still open in release 1.1 (final-14 and final-16, `runs/release-1.1.rst`):
 
