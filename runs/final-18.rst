@@ -54,9 +54,13 @@ them a copy of their gate buffer (``clkbuf_clone_4``) at their centre, 48.4 um f
 gate. The gate then drove 22.2 fF where it had driven 5.9 fF, its delay rose from 48.9 to
 65.6 ps, and the copy added 62.5 ps behind a 66.8 ps edge: the window clusters came to
 356 to 383 ps. The ECO's estimate after the clock changes read setup -2.6 ps, and its
-repairs were judged on that estimate, so extraction found the rest. Of the seven copies,
-four stand within 12 um of the cell that feeds them, and none of the seven brought its
-clusters earlier by more than 11 ps (``runs/final-18-clock.txt``).
+repairs were judged on that estimate, so extraction found the rest. The seven copies
+did not act alike (``runs/final-18-clock.txt``): the three that took one or two clusters
+brought them 0.7 to 22.5 ps earlier, while the four that took three to nine clusters or
+registers made them 0.7 to 37 ps later, and one of the helpful ones slowed its gate's
+other clusters by 4 to 7 ps. No
+rule that keeps only the helpful copies follows from these seven, so the ECO stage is
+unchanged.
 
 The tree itself is later than final-16's at the final stage, before any copy: mean
 312.2 ps at SS (302.5 in final-16), latest 392.0 ps (364.7), skew 124.4 ps (93.8). The
