@@ -210,9 +210,8 @@ Items open at HEAD:
   its ECO and recovery: setup -10.2 ps at SS (14 endpoints) and hold -18.5 ps at FF (13
   endpoints, in the functional and the shift mode), both on lane 0's window registers.
   Its whole sign-off fails `slack` and `record`, and its other 26 checks pass
-  (`runs/final-18-signoff.txt`). The ECO gave three
-  late window clusters a copy of their gate buffer 48.4 um from the gate, which took
-  them from 346 to 383 ps. Its tree is also later than release 1.1's before any ECO
+  (`runs/final-18-signoff.txt`). The ECO gave three late window clusters a copy of their
+  gate buffer 48.4 um from the gate, which took them from 346 to 383 ps. Its tree is also later than release 1.1's before any ECO
   (latest 392.0 ps at SS, lane 1's stage 1 clusters and the front end's payload
   clusters), and the hand-off database's latest arrival is 388.0 ps against 350 ps.
   Until a layout of HEAD passes, release 1.1 is the signed-off database, and it has the
@@ -222,8 +221,9 @@ Items open at HEAD:
 - CI takes 1,341 s against its 20-minute aim (above, and `signoff/pending`).
 - The scan shift bench clocks the RTL's registers with `scan_en` at 1 and random inputs;
   the RTL has no chains, so it does not load arbitrary chain contents.
-- The reset bench's cases always meet the same waiting event (channel 488) and never an
-  `m_axis` handshake at the reset edge itself, which must be delivered.
+- The reset bench's event cases (a, b and d) always meet the same waiting event, of
+  channel 488, and no case has an `m_axis` handshake at the reset edge itself, which
+  must be delivered.
 
 Items still open in release 1.1 (final-14 and final-16, `runs/release-1.1.rst`):
 
