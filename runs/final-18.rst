@@ -62,6 +62,15 @@ other clusters by 4 to 7 ps. No
 rule that keeps only the helpful copies follows from these seven, so the ECO stage is
 unchanged.
 
+A trial ECO on the same final database without any driver copy (eco-18a: the ECO stage
+with its 340 ps ceiling lifted, in a separate build, 8 threads, not committed) read setup
++8.3 ps at SS and hold -2.8 ps at FF after its own extraction, on two endpoints: the same
+``head_data[19]`` to ``window[87]`` path, captured at 238.3 ps at FF against a launch at
+147.6 ps. Its latest arrival stays at the final stage's 392.0 ps at SS (mean 314.7 ps).
+So leaving the copies out mends most of the timing, and neither the hold on the window
+registers nor the insertion delay, which both come from the tree as built, is met by the
+ECO alone. Its recovery and sign-off were not run.
+
 The tree itself is later than final-16's at the final stage, before any copy: mean
 312.2 ps at SS (302.5 in final-16), latest 392.0 ps (364.7), skew 124.4 ps (93.8). The
 latest are the clusters of lane 1's stage 1 gate behind a second BUFx24 (372.5 to 392.0

@@ -43,3 +43,4 @@ release-1.1,recover,9.9,0.0,2.5,0,0,,120813,release run at 9995ca0 on final-16's
 trunk-16r,final,0.0,,0.9,0,0,,,trunk-16 routed to the final stage by hand (drt and finish at 8 threads); idle window standard cells 0.525 mW against 0.638 on final-16's final stage; chains 0.058 against 0.159 mW; no ECO or sign-off
 final-17,recover,,,,,,,,make signoff RELEASE=1 from an empty build of 9995ca0; every stage database byte-equal to final-14's; sign-off and project steps not ended at this commit
 final-18,recover,-10.2,-58.1,-18.5,0,0,15578,121221,make recover from an empty build of 8d7c6f9 (one-cycle reset mend) in 8038 s; whole sign-off FAIL (slack and record); an ECO copy 48.4 um from lane 0 window gate made its clusters later; latest arrival 388.0 ps at SS; idle 0.502 mW; SLVT 12.05%, gated 99.35%
+eco-18a,eco,8.3,0.0,-2.8,0,,,,trial on final-18 final database: ECO with no driver copies (ceiling lifted, not committed); hold -2.8 ps on lane 0 window[87]; latest arrival 392.0 ps at SS; no recovery or sign-off
