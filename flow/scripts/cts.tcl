@@ -252,14 +252,99 @@ foreach inst [$block getInsts] {
   $inst setLocation [expr {int($sum_x / $sinks * $dbu)}] [expr {int($sum_y / $sinks * $dbu)}]
 }
 
-# Each gate, sized up (its clock pin stays at 2.1 fF), drives one strong buffer at the
-# centre of its cluster buffers, so that every gated register sees the same two levels
-# below its gate. Cluster buffers more than $far_reach um from that centre get a second
-# strong buffer of their own beside the first, also on the gate. In final-02 one 63 um
-# wire from a shared gate buffer took 100 ps at FF; in final-03 a repeater half way put
-# the 474 registers behind the 36 repeaters at 340 to 376 ps at SS, against a mean of 301.
+# Groups of loads, each within $reach um of its centre: k-means from the farthest
+# loads, with the fewest groups that meet the reach, at most $most. A load is {item x y}.
+proc reach_groups {loads reach most} {
+  set groups {}
+  for {set count 1} {$count <= $most} {incr count} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach load $loads {
+      set sum_x [expr {$sum_x + [lindex $load 1]}]
+      set sum_y [expr {$sum_y + [lindex $load 2]}]
+    }
+    set centres [list [list [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]]]
+    if {$count > 1} {
+      set centres {}
+      set reference [list [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]]
+      while {[llength $centres] < $count} {
+        set farthest ""
+        set farthest_distance -1.0
+        foreach load $loads {
+          lassign $load item x y
+          set nearest 1e9
+          foreach centre [expr {[llength $centres] > 0 ? $centres : [list $reference]}] {
+            lassign $centre centre_x centre_y
+            set nearest [expr {min($nearest, abs($x - $centre_x) + abs($y - $centre_y))}]
+          }
+          if {$nearest > $farthest_distance} {
+            set farthest_distance $nearest
+            set farthest [list $x $y]
+          }
+        }
+        lappend centres $farthest
+      }
+    }
+    for {set pass 0} {$pass < 20} {incr pass} {
+      set members [lrepeat [llength $centres] {}]
+      foreach load $loads {
+        lassign $load item x y
+        set best 0
+        set best_distance 1e9
+        for {set i 0} {$i < [llength $centres]} {incr i} {
+          lassign [lindex $centres $i] centre_x centre_y
+          set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+          if {$distance < $best_distance} {
+            set best $i
+            set best_distance $distance
+          }
+        }
+        lset members $best [concat [lindex $members $best] [list $load]]
+      }
+      set centres {}
+      set groups {}
+      foreach group $members {
+        if {[llength $group] == 0} {
+          continue
+        }
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach load $group {
+          set sum_x [expr {$sum_x + [lindex $load 1]}]
+          set sum_y [expr {$sum_y + [lindex $load 2]}]
+        }
+        lappend centres [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+        lappend groups $group
+      }
+    }
+    set worst 0.0
+    foreach group $groups centre $centres {
+      lassign $centre centre_x centre_y
+      foreach load $group {
+        lassign $load item x y
+        set worst [expr {max($worst, abs($x - $centre_x) + abs($y - $centre_y))}]
+      }
+    }
+    if {$worst <= $reach} {
+      break
+    }
+  }
+  return [list $groups $centres]
+}
+
+# Each gate, sized up (its clock pin stays at 2.1 fF), drives one strong buffer for each
+# group of its cluster buffers within $far_reach um of the group's centre, so that every
+# gated register sees the same two levels below its gate. The buffers stand beside the
+# gate, so that the wire to a group hangs on a BUFx24 and not on the gate. In final-18 a
+# gate's second buffer took every cluster over 40 um from the centre of all of them, on
+# both sides, and stood at that centre: lane 1's stage 1 clusters arrived at up to 392 ps
+# at SS, the payload's, 60 um from their buffer, at 382 ps. A group buffer more than
+# $gate_reach um from its group's centre is named clkbuf_far_*, and its net takes the
+# trunk rule in global route.
 set gate_buffer BUFx24_ASAP7_75t_L
 set far_reach 40.0
+set gate_reach 20.0
+set most_groups 4
 set gate_index 0
 set far_index 0
 proc load_pins {loads} {
@@ -270,45 +355,36 @@ proc load_pins {loads} {
   }
   return $pins
 }
+set group_count 0
 foreach inst $gates {
   $inst swapMaster [[ord::get_db] findMaster $gate_size]
   set net [[$inst findITerm GCLK] getNet]
-  set sum_x 0.0
-  set sum_y 0.0
   set loads {}
   foreach iterm [$net getITerms] {
     if {[$iterm getIoType] eq "INPUT"} {
       lassign [centre_um [$iterm getInst]] x y
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
       lappend loads [list $iterm $x $y]
     }
   }
-  set centre_x [expr {$sum_x / [llength $loads]}]
-  set centre_y [expr {$sum_y / [llength $loads]}]
-  set near {}
-  set far {}
-  foreach load $loads {
-    lassign $load iterm x y
-    if {abs($x - $centre_x) + abs($y - $centre_y) > $far_reach} {
-      lappend far $load
+  lassign [reach_groups $loads $far_reach $most_groups] groups centres
+  lassign [centre_um $inst] gate_x gate_y
+  foreach group $groups centre $centres {
+    lassign $centre centre_x centre_y
+    if {abs($centre_x - $gate_x) + abs($centre_y - $gate_y) > $gate_reach} {
+      set name clkbuf_far_$far_index
+      set net_name clknet_far
+      incr far_index
     } else {
-      lappend near $load
+      set name clkbuf_gate_$gate_index
+      set net_name clknet_gate
+      incr gate_index
     }
+    insert_buffer -buffer_cell $gate_buffer -net [get_nets [$net getName]] -load_pins [load_pins $group] \
+      -location [list $gate_x $gate_y] -buffer_name $name -net_name $net_name
+    incr group_count
   }
-  if {[llength $far] > 0 && [llength $near] > 0} {
-    insert_buffer -buffer_cell $gate_buffer -net [get_nets [$net getName]] -load_pins [load_pins $far] \
-      -location [list $centre_x $centre_y] -buffer_name clkbuf_far_$far_index -net_name clknet_far
-    incr far_index
-    insert_buffer -buffer_cell $gate_buffer -net [get_nets [$net getName]] -load_pins [load_pins $near] \
-      -location [list $centre_x $centre_y] -buffer_name clkbuf_gate_$gate_index -net_name clknet_gate
-  } else {
-    insert_buffer -buffer_cell $gate_buffer -net [get_nets [$net getName]] \
-      -location [list $centre_x $centre_y] -buffer_name clkbuf_gate_$gate_index -net_name clknet_gate
-  }
-  incr gate_index
 }
-puts "gate buffers: $gate_index, second buffers to far cluster buffers: $far_index"
+puts "gates: [llength $gates], group buffers: $group_count, of them far from their group: $far_index"
 
 # Leaf buffers whose registers lie far apart take the strongest size: in final-01, 16 clock
 # pins at the end of 50 um leaf wires saw 60 to 68 ps edges at TT, over the 60 ps limit.
@@ -347,6 +423,69 @@ foreach inst $memory_gates {
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
   $inst setLocation $pin_x $pin_y
 }
+
+# Each gate hangs on the nearest buffer at the foot of the H-tree, which then moves to the
+# centre of its gates. The builder splits the gates by count, not by place: in final-18
+# lane 1's stage 1 and coefficient gates hung 70 um from their tree buffer, which drove ten
+# gates (42.9 fF), while another stood 50 um away, and their clock came 52 ps after the
+# earliest gate's. Legalising first: the larger gates and their buffers moved the stage 1
+# gate 14 um.
+detailed_placement
+set tree_feet {}
+foreach inst [tree_buffers_from $core_net] {
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && [is_clock_gate [$iterm getInst]]} {
+      lappend tree_feet $inst
+      break
+    }
+  }
+}
+set moves {}
+foreach foot $tree_feet {
+  lassign [centre_um $foot] foot_x foot_y
+  foreach iterm [[[$foot findITerm Y] getNet] getITerms] {
+    if {[$iterm getIoType] ne "INPUT" || ![is_clock_gate [$iterm getInst]]} {
+      continue
+    }
+    lassign [centre_um [$iterm getInst]] x y
+    set nearest $foot
+    set nearest_distance [expr {abs($x - $foot_x) + abs($y - $foot_y)}]
+    foreach other $tree_feet {
+      lassign [centre_um $other] other_x other_y
+      set distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+      if {$distance < $nearest_distance} {
+        set nearest $other
+        set nearest_distance $distance
+      }
+    }
+    if {$nearest ne $foot} {
+      lappend moves [list $iterm $nearest]
+    }
+  }
+}
+foreach move $moves {
+  lassign $move iterm foot
+  $iterm disconnect
+  $iterm connect [[$foot findITerm Y] getNet]
+}
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+foreach foot $tree_feet {
+  set sum_x 0.0
+  set sum_y 0.0
+  set loads 0
+  foreach iterm [[[$foot findITerm Y] getNet] getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lassign [centre_um [$iterm getInst]] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr loads
+    }
+  }
+  if {$loads > 0} {
+    $foot setLocation [expr {int($sum_x / $loads * $dbu)}] [expr {int($sum_y / $loads * $dbu)}]
+  }
+}
+puts "tree feet: [llength $tree_feet], gates moved to a nearer one: [llength $moves]"
 
 # Latencies with the tree
 set ::clock_tree_built 1
