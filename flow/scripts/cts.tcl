@@ -333,20 +333,18 @@ proc reach_groups {loads reach most} {
 }
 
 # Each gate, sized up (its clock pin stays at 2.1 fF), drives one strong buffer for each
-# group of its cluster buffers within $far_reach um of the group's centre, so that every
+# group of its cluster buffers within $group_reach um of the group's centre, so that every
 # gated register sees the same two levels below its gate. The buffers stand beside the
 # gate, so that the wire to a group hangs on a BUFx24 and not on the gate. In final-18 a
 # gate's second buffer took every cluster over 40 um from the centre of all of them, on
 # both sides, and stood at that centre: lane 1's stage 1 clusters arrived at up to 392 ps
-# at SS, the payload's, 60 um from their buffer, at 382 ps. A group buffer more than
-# $gate_reach um from its group's centre is named clkbuf_far_*, and its net takes the
-# trunk rule in global route.
+# at SS, the payload's, 60 um from their buffer, at 382 ps. The group nets keep the
+# default width: with the trunk rule on the 50 of them that reach over 20 um, global
+# route laid them and the data nets around them at up to 80 fF, -1,030 ps before repair.
 set gate_buffer BUFx24_ASAP7_75t_L
-set far_reach 40.0
-set gate_reach 20.0
+set group_reach 40.0
 set most_groups 4
 set gate_index 0
-set far_index 0
 proc load_pins {loads} {
   set pins {}
   foreach load $loads {
@@ -355,7 +353,6 @@ proc load_pins {loads} {
   }
   return $pins
 }
-set group_count 0
 foreach inst $gates {
   $inst swapMaster [[ord::get_db] findMaster $gate_size]
   set net [[$inst findITerm GCLK] getNet]
@@ -366,25 +363,14 @@ foreach inst $gates {
       lappend loads [list $iterm $x $y]
     }
   }
-  lassign [reach_groups $loads $far_reach $most_groups] groups centres
-  lassign [centre_um $inst] gate_x gate_y
-  foreach group $groups centre $centres {
-    lassign $centre centre_x centre_y
-    if {abs($centre_x - $gate_x) + abs($centre_y - $gate_y) > $gate_reach} {
-      set name clkbuf_far_$far_index
-      set net_name clknet_far
-      incr far_index
-    } else {
-      set name clkbuf_gate_$gate_index
-      set net_name clknet_gate
-      incr gate_index
-    }
+  lassign [reach_groups $loads $group_reach $most_groups] groups centres
+  foreach group $groups {
     insert_buffer -buffer_cell $gate_buffer -net [get_nets [$net getName]] -load_pins [load_pins $group] \
-      -location [list $gate_x $gate_y] -buffer_name $name -net_name $net_name
-    incr group_count
+      -location [centre_um $inst] -buffer_name clkbuf_gate_$gate_index -net_name clknet_gate
+    incr gate_index
   }
 }
-puts "gates: [llength $gates], group buffers: $group_count, of them far from their group: $far_index"
+puts "gates: [llength $gates], group buffers: $gate_index"
 
 # Leaf buffers whose registers lie far apart take the strongest size: in final-01, 16 clock
 # pins at the end of 50 um leaf wires saw 60 to 68 ps edges at TT, over the 60 ps limit.

@@ -54,14 +54,6 @@ foreach net $tree_nets {
     incr trunk_nets
   }
 }
-# A gate's second buffer drives cluster buffers 40 um and more from the gate: its net
-# takes the rule too, so that its wire has the resistance that the tree was balanced with.
-foreach inst [$block getInsts] {
-  if {[string match clkbuf_far_* [$inst getName]]} {
-    [[$inst findITerm Y] getNet] setNonDefaultRule $trunk_rule
-    incr trunk_nets
-  }
-}
 puts "trunk nets: $trunk_nets"
 
 # A quarter of each layer's tracks is kept free for the detailed router
