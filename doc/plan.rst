@@ -150,11 +150,13 @@ would give, the tree stage of final-07 read the gates' clock pins 22 ps apart wh
 extraction read 76 ps, and a root that drove all 16 of those buffers looked faster than
 one with the quadrant level (run record final-08).
 
-Below each leaf gate (sized to ICGx5), one BUFx24 at the centre of the gate's cluster
-buffers drives them, so every gated register sees the same two levels under its gate.
-Cluster buffers more than 40 um from that centre hang on a second BUFx24 beside the
-first, since a long branch from a shared buffer is what set the latest registers in the
-first layouts. A cluster buffer (BUFx12, or BUFx24 where its registers reach more than
+Below each leaf gate (sized to ICGx5), the gate's cluster buffers are split by place
+into groups of at most 40 um from their centre, and each group hangs on a BUFx24 beside
+the gate. So every gated register sees the same two levels under its gate, and the wire
+out to a group is driven by a BUFx24 rather than by the gate. These group nets keep the
+default width, because with the wide rule global route detoured them and the data nets
+around them (run record final-19). Each leaf gate hangs on the nearest of the 16 buffers
+that feed the gates, and each of those stands at the centre of its gates. A cluster buffer (BUFx12, or BUFx24 where its registers reach more than
 25 um) drives at most 30 registers within 40 um, from their centre. A memory's gate
 stands at the macro's clock pin.
 
@@ -171,9 +173,9 @@ After routing, the ECO stage changes the tree in three ways:
 - A cluster whose clock pins see more than 55 ps of slew gives its far half to a copy of
   its cluster buffer, placed at their centre. The limit of 60 ps applies at TT, where the
   wire sets the edge much as at SS.
-- Cluster buffers whose registers arrive after 340 ps at SS move onto a copy of the gate
-  buffer that drives them, one copy for each such gate buffer, placed at the late
-  clusters' centre.
+- A gate buffer with a register after 340 ps at SS splits its cluster buffers in two
+  halves by place, and the half with the latest register moves onto a copy of the gate
+  buffer beside it.
 - The H-tree buffers that feed the gates become BUFx16f, which spends about a third less
   energy an edge than a BUFx24.
 

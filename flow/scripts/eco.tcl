@@ -208,59 +208,65 @@ dict for {name net} $split_nets {
 }
 puts "leaf clock nets split: $split_count"
 
-# Insertion delay: a cluster buffer whose registers' clock arrives later than
-# $insertion_ceiling_ps at SS gets a copy of its own driver, at the centre of the late
-# clusters and on the same gate's net. In final-04 the 30 registers of one cluster 60 um from its gate
-# arrived at 345 to 355 ps behind a buffer that drove six such clusters (33 fF, 99 ps
-# edge at the cluster buffer), against a limit of 350 ps and a next latest of 328 ps.
-# The copy's net keeps the default width: with the trunk rule, the incremental global
-# route laid two such nets of about 60 um over 236 and 202 um (final-07), and their
-# clusters arrived up to 60 ps later than before the ECO.
+# Insertion delay: a gate's buffer whose cluster buffers have a register later than
+# $insertion_ceiling_ps at SS splits them in two halves by place, along their wider spread,
+# and the half with the latest register moves to a copy of the buffer beside it, on the
+# gate's net. The tree's gate buffers stand beside their gates, so a copy at the late
+# clusters' centre would hang its wire on the gate: in final-18 one 48.4 um from lane 0's
+# window gate took the gate from 5.9 to 22.2 fF and its clusters from 346 to 383 ps. Beside
+# it, the copy adds one input to the gate, and each half's long wire carries half the load.
 set insertion_ceiling_ps 340.0
-set late_clusters [dict create]
+set late_drivers [dict create]
 foreach inst [$block getInsts] {
   if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
     continue
   }
-  if {[get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise] > $insertion_ceiling_ps} {
-    set cluster [net_driver [[$inst findITerm CLK] getNet]]
-    if {$cluster ne "" && [string match BUF* [[$cluster getMaster] getName]]} {
-      dict set late_clusters [$cluster getName] $cluster
-    }
+  set arrival [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]
+  if {$arrival <= $insertion_ceiling_ps} {
+    continue
   }
-}
-# Late clusters of one driver share one copy: a copy each put 14 BUFx24 inputs on three
-# gates' outputs (final-07), and the latest arrival went from 363.9 to 371.7 ps.
-set late_uppers [dict create]
-set late_inputs [dict create]
-dict for {name cluster} $late_clusters {
-  set input [$cluster findITerm A]
-  set upper [net_driver [$input getNet]]
+  set cluster [net_driver [[$inst findITerm CLK] getNet]]
+  if {$cluster eq "" || ![string match BUF* [[$cluster getMaster] getName]]} {
+    continue
+  }
+  set upper [net_driver [[$cluster findITerm A] getNet]]
   if {$upper eq "" || ![string match BUF* [[$upper getMaster] getName]]} {
     continue
   }
-  dict set late_uppers [$upper getName] $upper
-  dict lappend late_inputs [$upper getName] $input
+  set name [$upper getName]
+  if {![dict exists $late_drivers $name] || [lindex [dict get $late_drivers $name] 1] < $arrival} {
+    dict set late_drivers $name [list $upper $arrival $cluster]
+  }
 }
 set late_count 0
-dict for {name upper} $late_uppers {
-  set inputs [dict get $late_inputs $name]
-  if {[llength $inputs] >= [llength [[[$upper findITerm Y] getNet] getITerms]] - 1} {
+dict for {name entry} $late_drivers {
+  lassign $entry upper arrival latest_cluster
+  set loads {}
+  foreach iterm [[[$upper findITerm Y] getNet] getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lassign [centre_um [$iterm getInst]] x y
+      lappend loads [list $iterm $x $y]
+    }
+  }
+  if {[llength $loads] < 2} {
     continue
   }
-  # At the late clusters' centre: in final-10 one driver 45 um west of its
-  # gate fed four clusters 45 to 55 um east of it, beside the gate, and a copy at the
-  # driver kept that detour (352.5 ps at SS).
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach input $inputs {
-    lassign [centre_um [$input getInst]] x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
+  set xs [lsort -real [lmap load $loads {lindex $load 1}]]
+  set ys [lsort -real [lmap load $loads {lindex $load 2}]]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+  set sorted [lsort -real -index $axis $loads]
+  set half [expr {[llength $sorted] / 2}]
+  set first [lrange $sorted 0 [expr {$half - 1}]]
+  set second [lrange $sorted $half end]
+  set moved $second
+  foreach load $first {
+    if {[[lindex $load 0] getInst] eq $latest_cluster} {
+      set moved $first
+    }
   }
-  clone_clock_buffer $upper $inputs [list [expr {$sum_x / [llength $inputs]}] [expr {$sum_y / [llength $inputs]}]]
-  puts "late clusters of $name: [llength $inputs] on a copy of it"
-  incr late_count [llength $inputs]
+  clone_clock_buffer $upper [lmap load $moved {lindex $load 0}] [centre_um $upper]
+  puts [format "late clusters of %s (latest %.1f ps): %d of %d on a copy beside it" $name $arrival [llength $moved] [llength $loads]]
+  incr late_count [llength $moved]
 }
 puts "late clusters given their own driver: $late_count"
 

@@ -178,7 +178,7 @@ Python 3 with NumPy, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_H
 | `make grt ALWAYS_ON_TRUNK=1` | trial tree with one shared chain for the always-on registers, in `build/flow_trunk` (`runs/release-1.1.rst`, trunk-16) |
 | `make place` | synthesis, floorplan, taps, power grid, scan, placement into `build/flow` |
 | `make finish` | the flow to the final database, DEF, netlist, SPEF and GDS in `build/flow/final` |
-| `make eco` | the ECO stage on the final database into `build/flow/eco`: a driver of its own for a cluster whose registers arrive after 340 ps, the tree buffers that feed the gates as BUFx16f, a stronger buffer on a data net over the slew limit, setup by Vt swaps, hold buffers, an incremental route of the nets it touched, fill, GDS |
+| `make eco` | the ECO stage on the final database into `build/flow/eco`: a copy beside a gate buffer for the half of its clusters with a register after 340 ps, the tree buffers that feed the gates as BUFx16f, a stronger buffer on a data net over the slew limit, setup by Vt swaps, hold buffers, an incremental route of the nets it touched, fill, GDS |
 | `make recover` | leakage recovery on the ECO's database into `build/flow/recover`: Vt swaps toward RVT by slack on the ECO's own extraction (no wire changes), setup kept at 25 ps through each swapped cell, swaps near a path that fell taken back; the hand-off database |
 | `make handoff` | every hand-off view of `build/flow/recover` (or `HANDOFF_FROM`) into `build/handoff`, with power at three loads and a manifest; `make views` builds the views without power |
 | `signoff run signoff/spd_engine.toml -j 8 -D stage=recover --record --out build/signoff_run/whole` | the whole sign-off of `build/flow/recover` (`-D stage=NAME` for `build/flow/NAME`) |
