@@ -215,6 +215,10 @@ puts "leaf clock nets split: $split_count"
 # clusters' centre would hang its wire on the gate: in final-18 one 48.4 um from lane 0's
 # window gate took the gate from 5.9 to 22.2 fF and its clusters from 346 to 383 ps. Beside
 # it, the copy adds one input to the gate, and each half's long wire carries half the load.
+# Each half keeps two clusters at least: in final-19 a buffer of two clusters gave its late
+# one, 86 um away, to a copy on a new route, and it went from 342.9 to 355.1 ps, while
+# buffers of five and six clusters took their latest from 344.0 to 339.3 ps and from
+# 353.3 to 338.9 ps.
 set insertion_ceiling_ps 340.0
 set late_drivers [dict create]
 foreach inst [$block getInsts] {
@@ -248,7 +252,7 @@ dict for {name entry} $late_drivers {
       lappend loads [list $iterm $x $y]
     }
   }
-  if {[llength $loads] < 2} {
+  if {[llength $loads] < 4} {
     continue
   }
   set xs [lsort -real [lmap load $loads {lindex $load 1}]]
