@@ -156,8 +156,8 @@ the gate. So every gated register sees the same two levels under its gate, and t
 out to a group is driven by a BUFx24 rather than by the gate. These group nets keep the
 default width, because with the wide rule global route detoured them and the data nets
 around them (run record final-19). Each leaf gate hangs on the nearest of the 16 buffers
-that feed the gates, and each of those stands at the centre of its gates. A cluster buffer (BUFx12, or BUFx24 where its registers reach more than
-25 um) drives at most 30 registers within 40 um, from their centre. A memory's gate
+that feed the gates, and each of those stands at the centre of its gates. A cluster
+buffer (BUFx12, or BUFx24 where its registers reach more than 25 um) drives at most 30 registers within 40 um, from their centre. A memory's gate
 stands at the macro's clock pin.
 
 Short buffer chains then bring the other sinks to the mean latency of the registers
@@ -173,9 +173,9 @@ After routing, the ECO stage changes the tree in three ways:
 - A cluster whose clock pins see more than 55 ps of slew gives its far half to a copy of
   its cluster buffer, placed at their centre. The limit of 60 ps applies at TT, where the
   wire sets the edge much as at SS.
-- A gate buffer with a register after 340 ps at SS splits its cluster buffers in two
-  halves by place, and the half with the latest register moves onto a copy of the gate
-  buffer beside it.
+- A gate buffer with a register after 340 ps at SS and four cluster buffers or more
+  splits them in two halves by place, and the half with the latest register moves onto a
+  copy of the gate buffer beside it.
 - The H-tree buffers that feed the gates become BUFx16f, which spends about a third less
   energy an edge than a BUFx24.
 

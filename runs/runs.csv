@@ -44,3 +44,6 @@ trunk-16r,final,0.0,,0.9,0,0,,,trunk-16 routed to the final stage by hand (drt a
 final-17,recover,,,,,,,,make signoff RELEASE=1 from an empty build of 9995ca0; every stage database byte-equal to final-14's; sign-off and project steps not ended at this commit
 final-18,recover,-10.2,-58.1,-18.5,0,0,15578,121221,make recover from an empty build of 8d7c6f9 (one-cycle reset mend) in 8038 s; whole sign-off FAIL (slack and record); an ECO copy 48.4 um from lane 0 window gate made its clusters later; latest arrival 388.0 ps at SS; idle 0.502 mW; SLVT 12.05%, gated 99.35%
 eco-18a,eco,8.3,0.0,-2.8,0,,,,trial on final-18 final database: ECO with no driver copies (ceiling lifted, not committed); hold -2.8 ps on lane 0 window[87]; latest arrival 392.0 ps at SS; no recovery or sign-off
+final-19a,grt,-1030.1,-81128.0,-220.0,0,,,,stopped in global route repair: tree at c38982a with the trunk rule on 50 gate-buffer nets; global route laid them and nearby data nets at up to 80 fF; figures before repair
+eco-19a,recover,2.5,0.0,7.4,0,,,,ECO at 0b0aba9 on final-19's final database: a split of lane 0 stage 1's two-cluster buffer took its late cluster from 342.9 to 355.1 ps; latest arrival 355.1 ps at SS after the ECO; no sign-off
+final-19,recover,0.4,0.0,10.9,0,0,15513,120736,flow 0920981 to the final stage (-3.6 / +10.4 ps; latest arrival 353.3 ps at SS) and ECO and recovery at cb2e954; whole sign-off SIGNOFF PASS (28 checks) with --record; make signoff PASS 14 of 14; latest arrival 343.4 ps at SS; idle 0.484 mW; SLVT 11.13%, gated 99.35%

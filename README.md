@@ -10,25 +10,22 @@ on a 64-bit AXI4-Stream output. Every Nth frame a covariance unit updates each c
 covariance with its next seven neighbours, which firmware reads back. One clock, 1.1 GHz
 (909 ps) at SS; eight kit SRAM macros; full scan.
 
-![routed block](runs/final-14.png)
+![routed block](runs/final-19.png)
 
-**State.** Release 1.1 is commit 9995ca0 (section Release 1.1 below, `runs/release-1.1.rst`):
-a clock gate at the root of the tree, leakage recovery by Vt swaps after the ECO, 384
-spare cells, power on each load's own window, and shift constraints that time every chain
-link. Its release run gives **SIGNOFF PASS (29 checks, the lock and the record
-included)**, and `make signoff` from an empty `build/` passed all 14 steps with **SIGNOFF
-PASS (28 checks)** (final-16). Idle standard-cell power is 0.503 mW on its window, under
-half of release 1.0's 1.178 mW. The clock tree still misses its targets at the final
-stage, before the ECO (Open).
+**State.** HEAD's layout, final-19 (`runs/final-19.rst`), gives **SIGNOFF PASS (28
+checks, the lock included; the record renewed with `--record`)** on its hand-off database.
+It lays out the RTL of 8d7c6f9, which mends three faults of release 1.1: a one-cycle reset
+could let an event or a response beat waiting on `m_axis` out during the clear (`make
+check-reset`), the RTL assertions fired in scan shift (`make check-shift`), and the shift
+mode held the scan flops' SE pins by case analysis, so `scan_en` was timed to them
+nowhere. The flow is that of commit cb2e954: the clock tree hangs each gate's cluster
+buffers on group buffers beside the gate and each gate on the nearest H-tree buffer, and
+the ECO splits a late gate buffer's clusters. Setup is +0.4 ps at SS and hold +10.9 ps at
+FF, and the latest clock arrival is 343.4 ps at SS. Idle standard-cell power is 0.484 mW
+on its window. The figures below are final-19's unless a row names another run.
 
-**HEAD** mends three faults of release 1.1: a one-cycle reset could let an event or a
-response beat waiting on `m_axis` out during the clear (RTL 8d7c6f9, `make check-reset`),
-the RTL assertions fired in scan shift (`make check-shift`), and the shift mode held the
-scan flops' SE pins by case analysis, so `scan_en` was timed to them nowhere. HEAD's
-layout, final-18 (`runs/final-18.rst`), misses timing: setup -10.2 ps at SS, hold -18.5
-ps at FF and a latest clock arrival of 388.0 ps at SS after the ECO. HEAD therefore has
-no signed-off layout, and the figures below are release 1.1's unless a row names
-final-18.
+Release 1.1 (commit 9995ca0, section Release 1.1 below) remains the last release; it has
+the three faults.
 
 **RTL freeze.** The outline was frozen at commit `33506a6` (13,595 um2 of standard cells
 and 11,204 um2 of memories at 54%, core 263.25 x 175.50 um, die 266.49 x 177.66 um) and is
@@ -37,43 +34,44 @@ reason: commit 5c19a21 (final-04's worst path, `runs/final-04-paths.txt`), 73f7c
 (quarter load, `runs/power-02.rst`), d3eb184 (the root clock gate, idle power in
 `runs/release-1.1.rst`) and 8d7c6f9 (`m_axis_tvalid` through a one-cycle reset, the
 reset bench). Release 1.1's RTL synthesises to 113,800 cells and fills 53.77% of the
-frozen outline at the floorplan (final-14); HEAD's synthesises to 113,401 (final-18).
+frozen outline at the floorplan (final-14); HEAD's synthesises to 113,401 (final-18, final-19).
 
 ## Targets and results
 
-Figures are final-14's unless a column names another run. Release 1.0's figures
-(final-11) are in `runs/release-1.1.rst`, beside these.
+Figures are final-19's (RTL 8d7c6f9, flow cb2e954, `runs/final-19.rst`) unless a row
+names another run. Release 1.1's figures (final-14) and release 1.0's (final-11) are in
+`runs/release-1.1.rst`.
 
-| target | limit | measured (final-14) | run | state |
+| target | limit | measured (final-19) | run | state |
 |---|---|---|---|---|
-| setup at SS, 0.63 V, 100 C | WNS >= 0 at 909 ps | +9.9 ps, lane 1 `read_valid_1` to a front-end ICG enable | sign-off `slack` | closed |
-| hold at FF | WNS >= 0 | +2.5 ps, scan link `history[30]` to `history[19]` of lane 0 (SI pin) | sign-off `slack` | closed |
-| setup and hold, scan shift | WNS >= 0 at 10 ns | final-18, `scan_en` free: `scan_en` to the 11,066 SE pins (scan flops and ICGs) setup +3,957.2 ps at SS, hold +44.3 ps at FF; chain links (SI) hold +10.9 ps at FF; the functional D paths, now timed in shift too, hold -18.5 ps at FF. Release 1.1 held the scan flops' SE at 1, so only the ICGs' SE were timed (+4,161.8 ps) | sign-off `slack` of final-18 | open |
+| setup at SS, 0.63 V, 100 C | WNS >= 0 at 909 ps | +0.4 ps, lane 0 `lane_cov_shift[0]` to the covariance unit's `write_data[122]` | sign-off `slack` | closed |
+| hold at FF | WNS >= 0 | +10.9 ps, scan link lane 1 `gen_tail[5].data[51]` to lane 0 `gen_queue[2].data[33]` (SI pin) | sign-off `slack` | closed |
+| setup and hold, scan shift | WNS >= 0 at 10 ns | `scan_en` free: `scan_en` to the SE pins (scan flops and ICGs) setup +3,871.9 ps at SS; hold +10.9 ps at FF on the chain link above; the functional D paths are timed at 10 ns too | sign-off `slack` | closed |
 | clock uncertainty, derates | 27 ps setup, 8 ps hold, 5% OCV | in `flow/sdc/spd_engine.sdc`; sign-off `sdc` passes | sign-off | closed |
-| port budgets and port skew | 360 ps west, 430 ps east; skew at most 45.5 ps | output setup and hold pass; port skew 36.3 ps at SS | sign-off `clocks` | closed |
-| clock insertion delay, hand-off database | <= 350 ps at SS | mean 300.3 ps, latest 334.9 ps; at FF 191.7 / 217.4 ps | `make check-insertion` on the recovery's SPEF | closed |
-| mean clock arrival at the final stage | within 5 ps of 271.7 ps at SS and 174.3 ps at FF | 302.5 ps at SS, 194.6 ps at FF | `scripts/insertion_delay.tcl` on the final stage's SPEF | open |
-| latest clock arrival at the final stage | <= 350 ps at SS | 364.7 ps (front end `payload`) | same | open |
-| skew over the registers at the final stage | about 60 ps at SS | 93.8 ps (66.2 ps after the ECO) | same | open |
-| clock pin slew | <= 60 ps at TT | 37.5 ps worst; 0 of 10,894 pins over | sign-off `clocks` | closed |
-| idle standard-cell power, idle window | at most half of release 1.0's (0.589 mW) | 0.503 mW | `make check-power` | closed |
-| standard-cell power, idle / full | <= 15% | 1.50% (0.503 of 33.600 mW) | `make check-power` | closed |
-| standard-cell power, quarter / full | <= 40% | 34.50% (11.593 of 33.600 mW) | `make check-power` | closed |
+| port budgets and port skew | 360 ps west, 430 ps east; skew at most 45.5 ps | output setup +175.3 ps and hold +61.5 ps worst; port skew 27.5 ps at SS | sign-off `clocks`, `slack` | closed |
+| clock insertion delay, hand-off database | <= 350 ps at SS | mean 303.7 ps, latest 343.4 ps; at FF 195.0 / 228.0 ps | `make check-insertion` on the recovery's SPEF | closed |
+| mean clock arrival at the final stage | within 5 ps of 271.7 ps at SS and 174.3 ps at FF | 304.4 ps at SS, 196.1 ps at FF | `scripts/insertion_delay.tcl` on the final stage's SPEF | open |
+| latest clock arrival at the final stage | <= 350 ps at SS | 353.3 ps (lane 0 `stage_2` clusters) | same | open |
+| skew over the registers at the final stage | about 60 ps at SS | 83.4 ps (73.6 ps after the ECO) | same | open |
+| clock pin slew | <= 60 ps at TT | 44.4 ps worst; 0 of 10,894 pins over | sign-off `clocks` | closed |
+| idle standard-cell power, idle window | at most half of release 1.0's (0.589 mW) | 0.484 mW | `make check-power` | closed |
+| standard-cell power, idle / full | <= 15% | 1.44% (0.484 of 33.548 mW) | `make check-power` | closed |
+| standard-cell power, quarter / full | <= 40% | 34.32% (11.515 of 33.548 mW) | `make check-power` | closed |
 | flops behind an ICG | >= 90% | 99.35% (10,887 of 10,958, spares included) | `make check-gating` | closed |
-| SLVT share of cells | <= 25% | 10.92% (13,198 of 120,813) | `make check-vt` | closed |
-| outline | 1.5:1, 54% start | die 266.49 x 177.66 um (47,344.6 um2, goal at most 47,345); 53.77% at the floorplan, 57.66% at the end | sign-off `goals`, `make check-floorplan`, `scripts/utilisation.tcl` | closed |
-| routing | M1 to M7, no violation | 0 router markers in the sign-off's own check, 0 opens of 121,500 nets | sign-off `routing` | closed |
-| DRC, LVS | no class beyond a stock block's | DRC: 0 markers beyond the stock classes (258 rules, 98 of 486 windows; with four more seeds 263 windows, 0 markers, `runs/release-1.1.rst`); LVS 7 of 7, 0 opens, 0 shorts | sign-off `drc`, `lvs` | closed |
-| static IR drop | <= 2% per rail | 0.72% on VDD (5.05 mV), 0.68% on VSS (4.73 mV); an estimate, from the assumed memory power | sign-off `ir` | closed |
-| slew, capacitance, port buffers | Liberty and SDC limits | 0 pins over; worst slew 299.1 ps at FF (320 ps), worst load 14.2 fF (23.04 fF); every port buffered | sign-off `electrical` | closed |
+| SLVT share of cells | <= 25% | 11.13% (13,435 of 120,736) | `make check-vt` | closed |
+| outline | 1.5:1, 54% start | die 266.49 x 177.66 um (47,344.6 um2, goal at most 47,345); 53.69% at the floorplan, 57.83% at the end | sign-off `goals`, `make check-floorplan`, `scripts/utilisation.tcl` | closed |
+| routing | M1 to M7, no violation | 0 router markers in the sign-off's own check, 0 opens of 121,423 nets | sign-off `routing` | closed |
+| DRC, LVS | no class beyond a stock block's | DRC: 0 markers beyond the stock classes (98 of 486 windows); LVS 7 of 7, 0 opens, 0 shorts | sign-off `drc`, `lvs` | closed |
+| static IR drop | <= 2% per rail | 1.00% on VDD (7.00 mV), 0.90% on VSS (6.33 mV); an estimate, from the assumed memory power | sign-off `ir` | closed |
+| slew, capacitance, port buffers | Liberty and SDC limits | 0 pins over; worst slew 314.0 ps at FF (320 ps), worst load 18.2 fF (23.04 fF); every port buffered | sign-off `electrical` | closed |
 | equivalence, RTL against layout | every point proved | equiv 6 of 6; rtl 7 of 7 | sign-off | closed |
 | event latency | <= 21 cycles | 12 cycles, also on the first frame after a long idle | sign-off bench, all runs | closed |
 | ordinary frame | <= 256 cycles | 256, also after a long idle | sign-off bench | closed |
 | covariance frame | <= 512 cycles | 512 | sign-off bench | closed |
-| cells | about 115,000 (planned size, corrected); ceiling 230,000 | 120,813 placed (384 spares included); 113,800 after synthesis | sign-off `size`, synthesis | closed |
+| cells | about 115,000 (planned size, corrected); ceiling 230,000 | 120,736 placed (384 spares included); 113,401 after synthesis | sign-off `size`, synthesis | closed |
 | full scan | eight chains, 100 MHz shift | 8 chains of 1,361 or 1,362 flops (10,894), 0 mismatched bits of 8 x 256 at 100 MHz | `make check-scan` | closed |
-| `make signoff` | SIGNOFF PASS and every script | final-16: PASS, 14 of 14 steps, SIGNOFF PASS (28 checks), from an empty `build/` at dc5ce7d | `make signoff` | closed |
-| release run | SIGNOFF PASS, nothing open | SIGNOFF PASS (29 checks) at 9995ca0 on final-16's database | `signoff run signoff/spd_engine.toml --release -j 6 -D stage=recover --out build/signoff_release` | closed |
+| `make signoff` | SIGNOFF PASS and every script | PASS, 14 of 14 steps in 3,280 s, SIGNOFF PASS (28 checks), at cb2e954 on the build of final-19's runs (its stages were not rebuilt from an empty `build/`) | `make signoff` | closed |
+| release run | SIGNOFF PASS, nothing open | release 1.1: SIGNOFF PASS (29 checks) at 9995ca0 on final-16's database; not run on final-19 | `signoff run signoff/spd_engine.toml --release -j 6 -D stage=recover --out build/signoff_release` | open |
 
 Timing on paths to or from a memory pin, memory power and IR drop rest on the kit's
 typical-only memory views (derated by 10% in the SDC), so they are estimates. The power
@@ -85,9 +83,9 @@ the routed netlist, each load on its own window (from the bench's `load_start_ns
 
 | load, own window | standard cells | memories, Liberty | memories, assumed full access | run |
 |---|---|---|---|---|
-| full | 33.600 mW | 17.105 mW | 14.800 mW | final-14, sign-off |
-| quarter | 11.593 mW | 5.172 mW | 14.800 mW | final-14, hand-off |
-| idle | 0.503 mW | 1.031 mW (leakage) | 14.800 mW | final-14, hand-off |
+| full | 33.548 mW | 17.116 mW | 14.800 mW | final-19, sign-off |
+| quarter | 11.515 mW | 5.175 mW | 14.800 mW | final-19, hand-off |
+| idle | 0.484 mW | 1.031 mW (leakage) | 14.800 mW | final-19, hand-off |
 
 The sign-off adds the specification's assumed full-access power of the eight memories
 (14.8 mW) at every load to what their Liberty gives, so `macro_power_mw` at idle (15.831
@@ -100,14 +98,15 @@ and 1.576 mW (6.67%).
 Average standard-cell power over one 33 us sample period (36,300 cycles), one frame at
 full-load power and the rest at idle power, from the figures above (`make check-power`):
 
-| period | release 1.0 (power-10) | release 1.1 (final-14) |
-|---|---|---|
-| one ordinary frame (256 cycles) | 1.414 mW | 0.736 mW |
-| one covariance frame (512 cycles) | 1.651 mW | 0.970 mW |
+| period | release 1.0 (power-10) | release 1.1 (final-14) | HEAD (final-19) |
+|---|---|---|---|
+| one ordinary frame (256 cycles) | 1.414 mW | 0.736 mW | 0.718 mW |
+| one covariance frame (512 cycles) | 1.651 mW | 0.970 mW | 0.951 mW |
 
 ## Verification
 
-Function figures are from the RTL at HEAD (8d7c6f9) unless a row names a run.
+Function figures are from the RTL at HEAD (8d7c6f9) unless a row names a run. Layout rows
+are final-19's, from `make signoff` at cb2e954.
 
 | item | result | command |
 |---|---|---|
@@ -121,13 +120,12 @@ Function figures are from the RTL at HEAD (8d7c6f9) unless a row names a run.
 | root gate enable covers every register update | proved for `LANES` = 2 and 4 (abc pdr); a 262-cycle counterexample with the lanes' term removed | `make prove` |
 | scan shift with random inputs, RTL assertions and monitors on | 16 of 16 runs quiet (`LANES` = 2 and 4, seeds 1 to 8); every `LANES` = 4 run fails with the RTL before 8d7c6f9 | `make check-shift` |
 | one-cycle reset with a beat waiting on `m_axis` | 12 of 12 runs (cases a to d, `LANES` = 2 and 4, seeds 1 to 6); cases a, b and c each fail with the RTL before 8d7c6f9, the two-cycle control d passes; the gate cases' `+test=reset` run fails before 8d7c6f9 as well | `make check-reset`, `scripts/run_bench.sh reset` with `BENCH_CASES=tests/cases/gate` |
-| equivalence and gate simulation, final-18 (HEAD's RTL) | equiv 6 of 6, rtl 7 of 7, gatesim 24 of 24 | sign-off of final-18 (`runs/final-18-signoff.txt`) |
+| equivalence and gate simulation, final-19 (HEAD) | equiv 6 of 6, rtl 7 of 7, gatesim 24 of 24 (12 runs on each of the synthesised and hand-off netlists) | sign-off of final-19 (`runs/final-19-signoff.txt`) |
 | four-state reset simulation (Icarus) | no unknown control output in 2,892 cycles | `make check-four-state` |
 | bench at `LANES` = 4, with the monitors | 16 of 16 runs pass | `make check-lanes4` |
-| gate simulation, synthesised and hand-off netlists of final-14 | 24 of 24 runs pass (12 on each netlist, four starts each) | sign-off `gatesim` of final-14 |
-| scan flush through eight chains, final-14's netlist | 8 chains, 10,894 flops, 0 mismatched bits of 8 x 256 at 100 MHz | `make check-scan CHECK_SCAN=build/flow/recover/spd_engine.odb` |
+| scan flush through eight chains, final-19's netlist | 8 chains, 10,894 flops, 0 mismatched bits of 8 x 256 at 100 MHz | `make check-scan CHECK_SCAN=build/flow/recover/spd_engine.odb` |
 | one capture cycle through the root and leaf gates, final-14's netlist | reset capture: 1,286 flops behind the core gate and 9 always-on flops at their reset values; hold capture with the gate closed: 10,817 flops keep their shifted-in values; 0 mismatched | `make check-capture CHECK_CAPTURE=build/flow/recover/spd_engine.odb` |
-| hand-off views of final-14 | Liberty, LEF, SDC and netlist checks pass (`check_views`) | `make handoff` in `make signoff` |
+| hand-off views of final-19 | Liberty, LEF, SDC and netlist checks pass (`check_views`) | `make handoff` in `make signoff` |
 | the flow repeats | final-15, final-16 (dc5ce7d, another machine) and final-17 (9995ca0), each from an empty `build/`, are byte-equal to final-14 at every stage database from synthesis to the recovery (their GDS files differ and were not compared further); release 1.0's repeats in `runs/synth-02.rst` and `runs/release-1.0.rst` | `runs/release-1.1.rst` |
 
 Mutants 0, 6 and 14 survive in the sign-off, and no port signal differs in any cycle of
@@ -178,7 +176,7 @@ Python 3 with NumPy, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_H
 | `make grt ALWAYS_ON_TRUNK=1` | trial tree with one shared chain for the always-on registers, in `build/flow_trunk` (`runs/release-1.1.rst`, trunk-16) |
 | `make place` | synthesis, floorplan, taps, power grid, scan, placement into `build/flow` |
 | `make finish` | the flow to the final database, DEF, netlist, SPEF and GDS in `build/flow/final` |
-| `make eco` | the ECO stage on the final database into `build/flow/eco`: a copy beside a gate buffer for the half of its clusters with a register after 340 ps, the tree buffers that feed the gates as BUFx16f, a stronger buffer on a data net over the slew limit, setup by Vt swaps, hold buffers, an incremental route of the nets it touched, fill, GDS |
+| `make eco` | the ECO stage on the final database into `build/flow/eco`: a copy beside a gate buffer of four clusters or more for the half of them with a register after 340 ps, the tree buffers that feed the gates as BUFx16f, a stronger buffer on a data net over the slew limit, setup by Vt swaps, hold buffers, an incremental route of the nets it touched, fill, GDS |
 | `make recover` | leakage recovery on the ECO's database into `build/flow/recover`: Vt swaps toward RVT by slack on the ECO's own extraction (no wire changes), setup kept at 25 ps through each swapped cell, swaps near a path that fell taken back; the hand-off database |
 | `make handoff` | every hand-off view of `build/flow/recover` (or `HANDOFF_FROM`) into `build/handoff`, with power at three loads and a manifest; `make views` builds the views without power |
 | `signoff run signoff/spd_engine.toml -j 8 -D stage=recover --record --out build/signoff_run/whole` | the whole sign-off of `build/flow/recover` (`-D stage=NAME` for `build/flow/NAME`) |
@@ -197,62 +195,48 @@ Python 3 with NumPy, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_H
 the content of its inputs changes.
 
 CI (`.ci/run` on a clean clone with an empty HOME) passed all 14 steps in 1,341 s (22.4
-min) of wall time at commit 1ffb979, beside a layout run; the previous landing's CI took 3,102 s
-at bf00c75. Its aim is 20 minutes, so it stays a listed miss (`signoff/pending`). The
+min) of wall time at commit 1ffb979, beside a layout run, and in 1,324 s at 19a3caf, the
+previous landing. Its aim is 20 minutes, so it stays a listed miss (`signoff/pending`). The
 flow to global placement sets the time (synthesis 122 s, global placement 949 s at 8
 threads); the function steps, coverage included, end beside it in under ten minutes.
 
 ## Open
 
-Items open at HEAD:
+Items open at HEAD (final-19 unless named):
 
-- HEAD's layout, final-18 from RTL 8d7c6f9 (`runs/final-18.rst`), misses timing after
-  its ECO and recovery: setup -10.2 ps at SS (14 endpoints) and hold -18.5 ps at FF (13
-  endpoints, in the functional and the shift mode), both on lane 0's window registers.
-  Its whole sign-off fails `slack` and `record`, and its other 26 checks pass
-  (`runs/final-18-signoff.txt`). The ECO gave three late window clusters a copy of their
-  gate buffer 48.4 um from the gate, which took them from 346 to 383 ps. Its tree is also later than release 1.1's before any ECO
-  (latest 392.0 ps at SS, lane 1's stage 1 clusters and the front end's payload
-  clusters), and the hand-off database's latest arrival is 388.0 ps against 350 ps.
-  Until a layout of HEAD passes, release 1.1 is the signed-off database, and it has the
-  three faults mended at HEAD: a one-cycle reset can let a waiting `m_axis` beat out in
-  the clear, its RTL assertions fire in scan shift, and its shift mode does not time
-  `scan_en` to the scan flops' SE pins.
-- CI takes 1,341 s against its 20-minute aim (above, and `signoff/pending`).
+- The clock tree at the final stage, before the ECO: mean arrival 304.4 ps at SS and
+  196.1 ps at FF, against release 1.0's 271.7 and 174.3 ps within 5 ps; latest 353.3 ps
+  against 350 ps (lane 0's stage 2 clusters, 45 um south of their gate); skew 83.4 ps
+  against about 60 ps. The ECO's split of that gate buffer brings the hand-off database
+  to 343.4 ps. The root gate adds a stage (release 1.1: six placements of it tried).
+  Two earlier attempts at the late clusters at the tree stage (copies of spread leaf
+  gates; far cluster buffers fed from a gate buffer at their own centre) made the latest
+  worse, and the third, final-19's group buffers and nearest tree feet, took it from
+  392.0 ps (final-18) to 353.3 ps. Release 1.1 read 302.5, 364.7 and 93.8 ps.
+- Setup at SS passes by 0.4 ps in the sign-off (lane 0's `lane_cov_shift[0]` to the
+  covariance unit's `write_data[122]`, through a BUFx24 with 79 loads), so any change to
+  the layout needs its timing read again.
+- CI takes 1,341 s against its 20-minute aim (above, and `signoff/pending`). The
+  timing-driven pass of global placement takes 844 of its 883 s (at 4 threads, on
+  final-18's scan database).
 - The scan shift bench clocks the RTL's registers with `scan_en` at 1 and random inputs;
   the RTL has no chains, so it does not load arbitrary chain contents.
 - The reset bench's event cases (a, b and d) always meet the same waiting event, of
   channel 488, and no case has an `m_axis` handshake at the reset edge itself, which
   must be delivered.
-
-Items still open in release 1.1 (final-14 and final-16, `runs/release-1.1.rst`):
-
-- The clock tree at the final stage, before the ECO: mean arrival 302.5 ps at SS and
-  194.6 ps at FF, against release 1.0's 271.7 and 174.3 ps within 5 ps; latest 364.7 ps
-  against 350 ps; skew 93.8 ps against about 60 ps. The root gate adds a stage, and six
-  placements of it were tried (best 320.4 ps at the tree stage, against 305.5 ps in
-  release 1.0); the latest is one cluster of the front end's `payload` registers 52 um
-  from its gate buffer. Two attempts at the late clusters at the tree stage (copies of
-  spread leaf gates; far cluster buffers fed from a gate buffer at their own centre)
-  made the latest worse (368.8 and 405.9 ps against 365.6 ps at the tree stage), and
-  their trial scripts were not kept. After the ECO the latest is 334.9 ps and the skew
-  66.2 ps.
-- Hold at FF is +2.5 ps on a scan link inside lane 0 (`history[30]` to `history[19]`,
-  40 ps of clock skew between their clusters), below the ECO's 10 ps margin for
-  registers; input `s_axis_tlast` now reads +72.8 ps in the recovery's own timing.
-- The always-on branch's balance chains take 0.159 mW of the 0.503 mW at idle. One chain
-  shared by the seven always-on flops (`ALWAYS_ON_TRUNK=1`, trunk-16), routed to the
-  final stage, takes idle from 0.638 to 0.525 mW there (chains 0.159 to 0.058 mW, same
-  measurement on final-16's final stage, `runs/trunk-16-idle.txt`), with setup 0.0 ps and
-  hold +0.9 ps in the stage's own report. It has had no ECO, recovery or sign-off beyond
-  power, and is not in the default flow or the release.
-- Mutants 0, 6 and 14 survive in the sign-off's draw (27 of 30), and 9 as well at the
-  release (26 of 30): the lane monitors catch 0 and 14, the clock gate monitor and `make
-  prove` catch 6, and the gate cases' bench catches 9.
+- The always-on branch's balance chains take 0.149 mW of the 0.484 mW at idle. One chain
+  shared by the seven always-on flops (`ALWAYS_ON_TRUNK=1`, trunk-16, on release 1.1's
+  flow) took them from 0.159 to 0.058 mW at its final stage. It has had no ECO, recovery
+  or sign-off beyond power, and is not in the default flow.
+- Mutants 0, 6 and 14 survive in the sign-off's draw (27 of 30), and 9 as well at a
+  release (release 1.1: 26 of 30): the lane monitors catch 0 and 14, the clock gate
+  monitor and `make prove` catch 6, and the gate cases' bench catches 9.
 - The RVT Liberty at SS times XOR2, XNOR2 and HAxp5 with separate unate arcs where FF has
   one: with both corners loaded, OpenSTA drops the FF arcs of those RVT cells (STA-1111).
   The recovery's own hold reading at FF rests on that; the sign-off reads one corner at a
   time.
+- No release run (`--release`) has been made at HEAD; release 1.1 is the last release.
+- `make check-capture` was last run on final-14's netlist, not on final-19's.
 
 Release 1.0's weaknesses stand as listed in its README at 3267e1e.
 
