@@ -22,7 +22,9 @@ nowhere. The flow is that of commit cb2e954: the clock tree hangs each gate's cl
 buffers on group buffers beside the gate and each gate on the nearest H-tree buffer, and
 the ECO splits a late gate buffer's clusters. Setup is +0.4 ps at SS and hold +10.9 ps at
 FF, and the latest clock arrival is 343.4 ps at SS. Idle standard-cell power is 0.484 mW
-on its window. The figures below are final-19's unless a row names another run.
+on its window. `make signoff` passed all 14 steps on the build of these runs. The clock
+tree still misses its final-stage targets before the ECO (Open). The figures below are
+final-19's unless a row names another run.
 
 Release 1.1 (commit 9995ca0, section Release 1.1 below) remains the last release; it has
 the three faults.
