@@ -24,7 +24,7 @@ whitening rows and writes them between two later frames.
 
 An ordinary frame takes 256 cycles and a covariance frame 512, because in a covariance
 frame ``s_axis_tready`` is high at most every other cycle, except that beat 1 can follow
-beat 0 in the next cycle when the frame follows an ordinary frame directly.
+beat 0 in the next cycle.
 ``s_axis_tready`` also falls while the event queue could not take the events of the
 beats already accepted, which only happens while ``m_axis_tready`` is held low.
 

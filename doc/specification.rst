@@ -273,9 +273,8 @@ Flow control and ordering
   read, for example, its beat 2 (beat 1 of a covariance frame) is accepted at the
   earliest in the cycle in which the response's first beat is offered.
 - In a covariance frame, sample beats are accepted at most every other cycle, except
-  that beat 1 can follow beat 0 in the next cycle when the frame follows an ordinary
-  frame directly. A covariance frame takes 512 cycles and an ordinary frame 256 cycles,
-  back to back.
+  that beat 1 can follow beat 0 in the next cycle. A covariance frame takes 512 cycles
+  and an ordinary frame 256 cycles, back to back.
 - Sample beats are held while the event queue's free entries are fewer than the events
   that the beats already accepted can still produce. So the event queue never overflows,
   whatever ``m_axis_tready`` does.
@@ -291,14 +290,15 @@ Each case has one outcome:
 input                                         outcome
 ============================================  ==============================================
 ``tlast`` on sample beat k < 255 (short)      the frame ends, and beats k+1 .. 255 are
-                                              taken as zero samples. The buffer can take
-                                              one more beat in the cycle after beat k.
-                                              Then ``s_axis_tready`` is 0 while beats
-                                              k+1 .. 255 are generated, one a cycle (every
-                                              other cycle in a covariance frame) while the
-                                              event queue has room, and the latency bound
-                                              counts from the cycle of the zero beat that
-                                              completes the event.
+                                              taken as zero samples. They are generated
+                                              inside as if the hub had sent them right
+                                              behind beat k, so one a cycle (every other
+                                              cycle in a covariance frame) while the event
+                                              queue has room, and the latency bound counts
+                                              from the zero beat that completes the event.
+                                              Until the last of them the buffer takes at
+                                              most one more beat, which counts as taken
+                                              after them.
 beat 255 without ``tlast`` (long)             the frame ends at beat 255, and later beats
                                               are accepted and dropped up to and including
                                               the next beat with ``tlast``
@@ -453,9 +453,9 @@ Covariance schedule
 
 In a covariance frame ``s_axis_tready`` rises only in every other cycle and only with the
 input buffer empty, so sample beats are accepted at most every other cycle, except that
-beat 1 can follow beat 0 in the next cycle when the frame follows an ordinary frame
-directly. ``s_axis_tready`` is then still high from the ordinary frame, whose beat 255
-is in the buffer, and beat 1 waits there for the next step of the frame's parity. Every
+beat 1 can follow beat 0 in the next cycle while ``s_axis_tready`` is still set by what
+came before the frame: an ordinary frame, or the ``COV_N`` write that makes it a
+covariance frame. Beat 1 then waits in the buffer for the frame's next step. Every
 step falls on cycles of one parity. The frame takes that parity from its first beat,
 unless COV accesses of the frame before are still in flight.
 
