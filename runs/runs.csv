@@ -47,3 +47,4 @@ eco-18a,eco,8.3,0.0,-2.8,0,,,,trial on final-18 final database: ECO with no driv
 final-19a,grt,-1030.1,-81128.0,-220.0,0,,,,stopped in global route repair: tree at c38982a with the trunk rule on 50 gate-buffer nets; global route laid them and nearby data nets at up to 80 fF; figures before repair
 eco-19a,recover,2.5,0.0,7.4,0,,,,ECO at 0b0aba9 on final-19's final database: a split of lane 0 stage 1's two-cluster buffer took its late cluster from 342.9 to 355.1 ps; latest arrival 355.1 ps at SS after the ECO; no sign-off
 final-19,recover,0.4,0.0,10.9,0,0,15513,120736,flow 0920981 to the final stage (-3.6 / +10.4 ps; latest arrival 353.3 ps at SS) and ECO and recovery at cb2e954; whole sign-off SIGNOFF PASS (28 checks) with --record; make signoff PASS 14 of 14; latest arrival 343.4 ps at SS; idle 0.484 mW; SLVT 11.13%, gated 99.35%
+final-20,recover,0.4,0.0,10.9,0,0,15513,120736,make signoff NUM_THREADS=8 from an empty build/ and HOME in a clean clone of b26eead: PASS 14 of 14 in 9826 s; whole sign-off SIGNOFF PASS (28 checks); every stage database byte-equal to final-19's

@@ -22,9 +22,12 @@ nowhere. The flow is that of commit cb2e954: the clock tree hangs each gate's cl
 buffers on group buffers beside the gate and each gate on the nearest H-tree buffer, and
 the ECO splits a late gate buffer's clusters. Setup is +0.4 ps at SS and hold +10.9 ps at
 FF, and the latest clock arrival is 343.4 ps at SS. Idle standard-cell power is 0.484 mW
-on its window. `make signoff` passed all 14 steps on the build of these runs. The clock
-tree still misses its final-stage targets before the ECO (Open). The figures below are
-final-19's unless a row names another run.
+on its window. **`make signoff NUM_THREADS=8` from an empty `build/` and HOME in a clean
+clone of b26eead (final-20, `runs/final-20.rst`) passed all 14 steps with SIGNOFF PASS
+(28 checks)**, and built every stage database byte-equal to final-19's; the commits after
+b26eead change only documents and run records. The clock tree still misses its
+final-stage targets before the ECO (Open). The figures below are final-19's, which
+final-20 repeats, unless a row names another run.
 
 Release 1.1 (commit 9995ca0, section Release 1.1 below) remains the last release; it has
 the three faults.
@@ -72,7 +75,7 @@ names another run. Release 1.1's figures (final-14) and release 1.0's (final-11)
 | covariance frame | <= 512 cycles | 512 | sign-off bench | closed |
 | cells | about 115,000 (planned size, corrected); ceiling 230,000 | 120,736 placed (384 spares included); 113,401 after synthesis | sign-off `size`, synthesis | closed |
 | full scan | eight chains, 100 MHz shift | 8 chains of 1,361 or 1,362 flops (10,894), 0 mismatched bits of 8 x 256 at 100 MHz | `make check-scan` | closed |
-| `make signoff` | SIGNOFF PASS and every script | PASS, 14 of 14 steps in 3,280 s, SIGNOFF PASS (28 checks), at cb2e954 on the build of final-19's runs (its stages were not rebuilt from an empty `build/`) | `make signoff` | closed |
+| `make signoff` | SIGNOFF PASS and every script | PASS, 14 of 14 steps in 9,826 s, SIGNOFF PASS (28 checks), from an empty `build/` in a clean clone of b26eead (final-20) | `make signoff NUM_THREADS=8` | closed |
 | release run | SIGNOFF PASS, nothing open | release 1.1: SIGNOFF PASS (29 checks) at 9995ca0 on final-16's database; not run on final-19 | `signoff run signoff/spd_engine.toml --release -j 6 -D stage=recover --out build/signoff_release` | open |
 
 Timing on paths to or from a memory pin, memory power and IR drop rest on the kit's
@@ -108,7 +111,7 @@ full-load power and the rest at idle power, from the figures above (`make check-
 ## Verification
 
 Function figures are from the RTL at HEAD (8d7c6f9) unless a row names a run. Layout rows
-are final-19's, from `make signoff` at cb2e954.
+are final-19's, from `make signoff` at cb2e954, which final-20 repeats at b26eead.
 
 | item | result | command |
 |---|---|---|
@@ -128,7 +131,7 @@ are final-19's, from `make signoff` at cb2e954.
 | scan flush through eight chains, final-19's netlist | 8 chains, 10,894 flops, 0 mismatched bits of 8 x 256 at 100 MHz | `make check-scan CHECK_SCAN=build/flow/recover/spd_engine.odb` |
 | one capture cycle through the root and leaf gates, final-14's netlist | reset capture: 1,286 flops behind the core gate and 9 always-on flops at their reset values; hold capture with the gate closed: 10,817 flops keep their shifted-in values; 0 mismatched | `make check-capture CHECK_CAPTURE=build/flow/recover/spd_engine.odb` |
 | hand-off views of final-19 | Liberty, LEF, SDC and netlist checks pass (`check_views`) | `make handoff` in `make signoff` |
-| the flow repeats | final-15, final-16 (dc5ce7d, another machine) and final-17 (9995ca0), each from an empty `build/`, are byte-equal to final-14 at every stage database from synthesis to the recovery (their GDS files differ and were not compared further); release 1.0's repeats in `runs/synth-02.rst` and `runs/release-1.0.rst` | `runs/release-1.1.rst` |
+| the flow repeats | final-20 (b26eead, from an empty `build/`) is byte-equal to final-19 at every stage database from synthesis to the recovery; its GDS differs only in record time stamps and its SPEF in the date line. Release 1.1's: final-15, final-16 and final-17 byte-equal to final-14; release 1.0's in `runs/synth-02.rst` and `runs/release-1.0.rst` | `runs/final-20.rst`, `runs/release-1.1.rst` |
 
 Mutants 0, 6 and 14 survive in the sign-off, and no port signal differs in any cycle of
 any of its runs for any of them. Mutant 0 sets the reset value of lane 1's copy of
@@ -197,7 +200,7 @@ Python 3 with NumPy, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_H
 the content of its inputs changes.
 
 CI (`.ci/run` on a clean clone with an empty HOME) passed all 14 steps in 1,341 s (22.4
-min) of wall time at commit 1ffb979, beside a layout run, and in 1,324 s at 19a3caf, the
+min) of wall time at commit 1ffb979, beside a layout run, and in 1,294 s at b26eead, the
 previous landing. Its aim is 20 minutes, so it stays a listed miss (`signoff/pending`). The
 flow to global placement sets the time (synthesis 122 s, global placement 949 s at 8
 threads); the function steps, coverage included, end beside it in under ten minutes.
@@ -218,7 +221,7 @@ Items open at HEAD (final-19 unless named):
 - Setup at SS passes by 0.4 ps in the sign-off (lane 0's `lane_cov_shift[0]` to the
   covariance unit's `write_data[122]`, through a BUFx24 with 79 loads), so any change to
   the layout needs its timing read again.
-- CI takes 1,341 s against its 20-minute aim (above, and `signoff/pending`). The
+- CI takes 1,294 to 1,341 s against its 20-minute aim (above, and `signoff/pending`). The
   timing-driven pass of global placement takes 844 of its 883 s (at 4 threads, on
   final-18's scan database).
 - The scan shift bench clocks the RTL's registers with `scan_en` at 1 and random inputs;
