@@ -8,12 +8,13 @@ reset, the probe-hub stream on the west edge, the event stream on the east edge 
 test ports on the south edge. Signals are routed on M1 to M7 inside the block, and the
 supplies come in on M9.
 
-The figures below come from the run final-14, ``make signoff`` at commit 135a0cd on a
-build whose stages to the ECO were made from an empty ``build/`` in a clean clone of
-629dae4 (``runs/release-1.1.rst``); the hand-off database is ``build/flow/recover``. Its
-whole sign-off gives SIGNOFF PASS and every step of ``make signoff`` passes. Each table names the run that made its figures: the
-sign-off of that database, the project's own checks on it, or the hand-off build
-(``make handoff``) from it.
+The figures below come from the run final-19 (``runs/final-19.rst``), whose hand-off
+database is ``build/flow/recover``. ``make signoff`` from an empty ``build/`` in a clean
+clone of b26eead (final-20, ``runs/final-20.rst``) builds every stage database byte-equal
+to it, and its whole sign-off gives SIGNOFF PASS and every step passes. Each table names
+the run that made its figures: the sign-off of that database, the project's own checks
+on it, or the hand-off build (``make handoff``) from it. A figure from an earlier layout
+says so.
 
 Views
 =====
@@ -64,8 +65,8 @@ Distances are measured from the die's south-west corner.
 ==============================  =====  =====  ==================  =====
 ports                           edge   layer  position             count
 ==============================  =====  =====  ==================  =====
-``s_axis_*``, ``rst_n``         west   M4     y = 43.9 to 53.4    37
-``m_axis_*``                    east   M4     y = 83.6 to 90.0    68
+``s_axis_*``, ``rst_n``         west   M4     y = 73.8 to 79.1    37
+``m_axis_*``                    east   M4     y = 42.4 to 90.0    68
 ``clk``                         south  M5     x = 132.25          1
 ``scan_en``                     south  M5     x = 137.34          1
 ``scan_in``, ``scan_out``       south  M5     see below           16
@@ -99,22 +100,21 @@ with the late derate of 5% and the SDC's driver (BUFx4) on the pin, by
 ======  =========  =========  ==========  =========  ==================================
 corner  mean       minimum    maximum     limit      run
 ======  =========  =========  ==========  =========  ==================================
-SS      300.3 ps   268.6 ps   334.9 ps    350 ps     final-14, project check
-FF      191.7 ps   167.1 ps   217.4 ps    none       final-14, project check
+SS      303.7 ps   269.9 ps   343.4 ps    350 ps     final-19, project check
+FF      195.0 ps   164.4 ps   228.0 ps    none       final-19, project check
 ======  =========  =========  ==========  =========  ==================================
 
-At SS the minimum is the event unit's ``response_beat[0]`` and the maximum
-``m_axis_tvalid``, both on the always-on branch; at FF the minimum is the front end's
-``head_data[3]`` and the maximum one of lane 0's ``product`` registers. The root clock gate
-adds a stage, so the mean is 28.6 ps later than release 1.0's (271.7 ps at SS). The port
-budgets count from the mean, which is what the neighbours balance to: a parent balanced
-to release 1.0 must move its tree by that much.
+At SS the minimum is the clock pin of one of lane 1's history memories, at FF the front
+end's ``head_valid``, and at both corners the maximum is lane 0's ``product[1][1]``. The
+root clock gate adds a stage, so the mean is 32.0 ps later than release 1.0's (271.7 ps
+at SS). The port budgets count from the mean, which is what the neighbours balance to:
+a parent balanced to release 1.0 must move its tree by that much.
 
 ============================================  ========  =======  ==================
 figure                                        value     limit    run
 ============================================  ========  =======  ==================
-skew of the port registers at SS              36.3 ps   45.5 ps  final-14, sign-off
-worst clock pin slew at TT                    37.5 ps   60 ps    final-14, sign-off
+skew of the port registers at SS              27.5 ps   45.5 ps  final-19, sign-off
+worst clock pin slew at TT                    44.4 ps   60 ps    final-19, sign-off
 ============================================  ========  =======  ==================
 
 The timing models carry the tree as ``min_clock_tree_path`` and ``max_clock_tree_path``
@@ -124,8 +124,8 @@ derates:
 ======  ======================  ======================  ==============================
 corner  min_clock_tree_path     max_clock_tree_path     run
 ======  ======================  ======================  ==============================
-SS      234.9 ps                310.3 ps                hand-off of final-14
-FF      149.6 ps                202.7 ps                hand-off of final-14
+SS      236.8 ps                318.4 ps                hand-off of final-19
+FF      147.5 ps                212.8 ps                hand-off of final-19
 ======  ======================  ======================  ==============================
 
 These are smaller than the table above by the driver's delay (about 26 ps at SS) and the
@@ -160,17 +160,19 @@ derates, against the sign-off of the same database:
 =====  ======  ============  ==========  ==================  =================
 mode   corner  setup         hold        sign-off setup      sign-off hold
 =====  ======  ============  ==========  ==================  =================
-func   SS      +9.9 ps       +23.8 ps    +9.9 ps             +23.8 ps
-func   FF      +184.7 ps     +2.5 ps     +184.7 ps           +2.5 ps
-shift  SS      +4,161.8 ps   +23.8 ps    +4,161.8 ps         +23.8 ps
-shift  FF      +5,441.7 ps   +2.5 ps     +5,441.7 ps         +2.5 ps
+func   SS      +0.4 ps       +32.8 ps    +0.4 ps             +32.8 ps
+func   FF      +215.6 ps     +10.9 ps    +215.6 ps           +10.9 ps
+shift  SS      +3,871.9 ps   +32.8 ps    +3,871.9 ps         +32.8 ps
+shift  FF      +4,951.2 ps   +10.9 ps    +4,951.2 ps         +10.9 ps
 =====  ======  ============  ==========  ==================  =================
 
-The hand-off figures are from the hand-off views of final-14 and the sign-off figures
-from its sign-off, and they agree in both modes: the shift SDC holds SE at 1 on the scan
-flops and leaves ``scan_en`` free at the ICGs, so both time every chain link and
-``scan_en`` to the ICGs (the shift setup figures). The worst hold at FF is a chain link
-in lane 0 (``history[30]`` to ``history[19]``), and at SS the same link.
+The hand-off figures are from the hand-off views of final-19 and the sign-off figures
+from its sign-off, and they agree in both modes: the shift SDC leaves ``scan_en`` free,
+so both time every chain link and ``scan_en`` to every SE pin (the shift setup figures).
+The worst setup at SS runs from lane 0's ``lane_cov_shift[0]`` to the covariance unit's
+``write_data[122]``. The worst hold at FF is a chain link from lane 1's
+``gen_tail[5].data[51]`` to lane 0's ``gen_queue[2].data[33]``, and at SS a chain link in
+lane 0 (``scale_2[5]`` to ``history[45]``).
 
 Timing models
 =============
@@ -192,10 +194,10 @@ output loads and the derates. The models therefore:
 that corner under the same conditions, computed in the same process from the database
 and its parasitics: each output's arrival at its SDC load, and for each input the worst
 of arrival, capture latency and setup or hold time over its endpoints. The views of
-final-14 agree within 0.04 ps, against a tolerance of 1 ps.
+final-19 agree within 0.04 ps, against a tolerance of 1 ps.
 
 The arcs count from the edge at the ``clk`` pin, so they include the block's insertion
-delay. An input must hold for up to 168 ps at SS (120 ps at FF) after the edge reaches
+delay. An input must hold for up to 151 ps at SS (114 ps at FF) after the edge reaches
 the pin, which a neighbour whose registers are clocked with this block's, one insertion
 delay after the pin, meets by construction.
 
@@ -253,18 +255,20 @@ pin       connection
 ``make prove`` proves on the RTL that the gate never loses an update: whenever
 ``core_enable`` is 0, every leaf gate and memory enable under ``core_clk`` is 0 and every
 register clocked by it directly keeps its value. The gate's timing is ordinary ICG
-timing, with its clock pin early: it sees the edge 36 ps after the pin at SS, while the
-enable comes from registers clocked at the mean. The worst enable path starts at a
-lane's copy of the shift settings and runs through that lane's activity flag, with 24.7
-ps of setup slack at SS (final-12, after the ECO).
+timing, with its clock pin early, while the enable comes from registers clocked at the
+mean. In final-12, after the ECO, the gate saw the edge 36 ps after the pin at SS, and
+the worst enable path started at a lane's copy of the shift settings and ran through that
+lane's activity flag, with 24.7 ps of setup slack at SS. Neither was measured on
+final-19, whose sign-off meets setup on every path.
 
 In shift, ``scan_en`` at 1 opens every ICG, the root gate included, so every register is
 clocked and the chains shift as before. In capture the root gate is one more gate in the
 clock path. Its enable is computed from the scanned-in state like any leaf gate's, and a
 register behind it captures only when both its leaf gate's enable and ``core_enable`` are
 1. The ATPG model must therefore include the root gate. The always-on flops are placed at
-the ends of their chains (68 in chain 1, 4 in chain 2, 2 each in chains 3 and 4, 1 in
-chain 5), so each chain crosses between the two branches once.
+the ends of their chains, so each chain crosses between the two branches once (in
+final-13: 68 in chain 1, 4 in chain 2, 2 each in chains 3 and 4, 1 in chain 5; not
+counted on final-19).
 
 ``make check-capture`` checks this on a stitched netlist. We shift a pattern in, apply
 one clock edge with ``scan_en`` at 0, shift the result out and compare every flop whose
@@ -284,8 +288,8 @@ hold     every term of ``core_enable``   0            0          10,817 behind t
 
 The always-on flops are not compared in the hold pattern because they may change. With
 the root gate's enable tied to 1 in the netlist, the hold capture changed 454 flops
-behind the gate and the check failed. These figures are from the clock-tree database of
-commit ba5202b; the netlist after the ECO was not checked this way.
+behind the gate and the check failed. These figures are from final-14's hand-off netlist;
+final-19's was not checked this way.
 
 Spare cells
 ===========
@@ -326,11 +330,11 @@ odd number:
 =======================  =======  ==========================  ==========================
 chains                   flops    scan_out against scan_in    run
 =======================  =======  ==========================  ==========================
-1, 2, 3, 5, 6, 7         1,362    same polarity               final-14, project check
-0, 4                     1,361    inverted                    final-14, project check
+1, 2, 3, 5, 6, 7         1,362    same polarity               final-19, project check
+0, 4                     1,361    inverted                    final-19, project check
 =======================  =======  ==========================  ==========================
 
-``make check-scan`` flushed 256 bits through every chain of final-14's netlist, which is
+``make check-scan`` flushed 256 bits through every chain of final-19's netlist, which is
 the hand-off netlist, at 100 MHz with no mismatch. The ATPG tool reads each flop's
 polarity from the netlist.
 
@@ -344,9 +348,9 @@ frame every Nth, quarter load has 128 channels enabled, and idle has no frames.
 =======  ========  =================  ===================  ================  ===================  ==========
 load     total     memories, Liberty  memories, assumed    standard cells    share of full load   run
 =======  ========  =================  ===================  ================  ===================  ==========
-full     65.50 mW  17.10 mW           14.80 mW             33.60 mW          100%                 final-14
-quarter  31.57 mW  5.17 mW            14.80 mW             11.59 mW          34.50% (limit 40%)   final-14
-idle     16.33 mW  1.03 mW            14.80 mW             0.503 mW          1.50% (limit 15%)    final-14
+full     65.46 mW  17.12 mW           14.80 mW             33.55 mW          100%                 final-19
+quarter  31.49 mW  5.18 mW            14.80 mW             11.52 mW          34.32% (limit 40%)   final-19
+idle     16.32 mW  1.03 mW            14.80 mW             0.484 mW          1.44% (limit 15%)    final-19
 =======  ========  =================  ===================  ================  ===================  ==========
 
 Each load is averaged over its own window, from the bench's ``load_start_ns`` to
@@ -357,8 +361,8 @@ estimates; at idle their Liberty part is leakage only. The limits apply to stand
 power.
 
 Over one 33 us sample period (36,300 cycles), with one frame at full-load power and the
-rest at idle, the standard cells average 0.736 mW with an ordinary frame and 0.970 mW
-with a covariance frame (final-14).
+rest at idle, the standard cells average 0.718 mW with an ordinary frame and 0.951 mW
+with a covariance frame (final-19).
 
 For IR drop the specification assumes each memory at full access: 3.0 mW a 256x256,
 2.0 mW a 256x128 and 1.2 mW a 256x64, 14.8 mW for the eight.
@@ -381,14 +385,14 @@ VSS    6.62 + 21.6 k um, k = 0 to 11         12
 ======  ===================  =======  ==========================
 rail    static drop          limit    run
 ======  ===================  =======  ==========================
-VDD     0.72% (5.05 mV)      2%       final-14, sign-off
-VSS     0.68% (4.73 mV)      2%       final-14, sign-off
+VDD     1.00% (7.00 mV)      2%       final-19, sign-off
+VSS     0.90% (6.33 mV)      2%       final-19, sign-off
 ======  ===================  =======  ==========================
 
 The sign-off feeds each net ideally over the whole length of its twelve M9 straps. The
 parent must therefore connect every strap, and its own drop down to the M9 pins adds to
-the block's. Since the limit of 2% covers both levels, the parent has 1.47% left on VSS
-and 1.48% on VDD. Fed at points instead, for example from bumps above a few straps, the
+the block's. Since the limit of 2% covers both levels, the parent has 1.00% left on VDD
+and 1.10% on VSS. Fed at points instead, for example from bumps above a few straps, the
 block's own drop would be higher than these figures.
 
 Estimates
