@@ -200,8 +200,8 @@ Python 3 with NumPy, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_H
 the content of its inputs changes.
 
 CI (`.ci/run` on a clean clone with an empty HOME) passed all 14 steps in 1,341 s (22.4
-min) of wall time at commit 1ffb979, beside a layout run, and in 1,294 s at b26eead, the
-previous landing. Its aim is 20 minutes, so it stays a listed miss (`signoff/pending`). The
+min) of wall time at commit 1ffb979, beside a layout run, in 1,294 s at b26eead, the
+previous landing, and in 1,258 s at 451aec4 in a clean clone. Its aim is 20 minutes, so it stays a listed miss (`signoff/pending`). The
 flow to global placement sets the time (synthesis 122 s, global placement 949 s at 8
 threads); the function steps, coverage included, end beside it in under ten minutes.
 
@@ -221,7 +221,7 @@ Items open at HEAD (final-19 unless named):
 - Setup at SS passes by 0.4 ps in the sign-off (lane 0's `lane_cov_shift[0]` to the
   covariance unit's `write_data[122]`, through a BUFx24 with 79 loads), so any change to
   the layout needs its timing read again.
-- CI takes 1,294 to 1,341 s against its 20-minute aim (above, and `signoff/pending`). The
+- CI takes 1,258 to 1,341 s against its 20-minute aim (above, and `signoff/pending`). The
   timing-driven pass of global placement takes 844 of its 883 s (at 4 threads, on
   final-18's scan database).
 - The scan shift bench clocks the RTL's registers with `scan_en` at 1 and random inputs;
